@@ -69,7 +69,9 @@
       "+test=registers",
       "+test=resets",
       "+test=regions",
-      "+test=estimator"
+      "+test=estimator",
+      "+test=backtoback,commitwrites,flatdots",
+      "+test=turnaround,resetack"
     ]
   },
   "spec": "doc/specification.rst",

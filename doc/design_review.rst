@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits with errors and mode changes, and the budgets.
-Each finding below comes with the case that breaks the unfixed plan. The plan and the specification carry every fix.
+Each finding below comes with the case that breaks the unfixed plan. Findings S1 to S5 come from a second reading of the plan, done after the RTL was written, and each was run on the design as it stood. The plan and the specification carry every fix.
 No requirement was eased.
 
 .. list-table::
@@ -37,8 +37,8 @@ No requirement was eased.
    * - R5
      - The pixel side raises the acknowledge and ``rst_pix_n`` asserts 30 ns later. The register side has already caught the acknowledge and pulses ``reg_ack`` for a write that the reset erased.
      - medium
-     - ``rst_pix_n`` enters the register domain through its own reset synchroniser, clears the acknowledge synchroniser and holds ``reg_ack`` low. The request stays pending and is carried out after the reset. The payload register loads only when a request is taken.
-     - bench run ``test=resets``: 16 pixel-domain resets at offsets of 3.5 to 150.5 ns from a register request and 16 register-domain resets during a checked strip, with a pixel and a request offered in the first cycle after each reset
+     - ``rst_pix_n`` reaches the register side only through a two-flop synchroniser, and nothing on ``clk_reg`` is reset by it. An acknowledge already in the register side's synchroniser still ends its transfer, whose write the reset then erases, and the interface page says so. The pixel side stays idle until the register side has seen the reset, so every other open transfer is carried out after it. The payload register loads only when a request is taken.
+     - bench runs ``test=resets`` (16 pixel-domain resets at offsets of 3.5 to 150.5 ns from a register request, 16 register-domain resets during a checked strip) and ``test=resetack`` (S4)
    * - R6
      - A kernel spans two words. A strip that starts between the two writes runs with two new and four old coefficients.
      - medium
@@ -82,5 +82,30 @@ No requirement was eased.
    * - P3
      - After ``rst_reg_n`` the register side's acknowledge synchroniser, which only the pixel-domain reset clears, can still hold the old acknowledge for one cycle, and a new request taken at once completes with stale data.
      - medium
-     - The register side waits one ``clk_reg`` cycle after its reset before it takes a request.
+     - ``rst_reg_n`` also resets the acknowledge synchroniser. The pixel side drops the old acknowledge within three ``clk_pix`` periods (25.4 ns), before the synchroniser samples again more than two ``clk_reg`` periods (40 ns) after the reset fell.
      - bench run ``test=resets``, 16 register-domain resets with a request in the first cycle after each
+   * - S1
+     - Strips come back to back with valid held high. If ``pix_in_ready`` fell only two cycles after the strip-end pixel, the next strip's first pixel would wait in the input buffer through the whole drain, at about twice the latency limit, and a pending commit would load while the old strip is still being filtered.
+     - high
+     - Already in the design (P2): the strip-end flag at the port clears the ready flop's input, and the active configuration loads only when the drained pipeline takes the next strip start.
+     - bench run ``test=backtoback`` (strips with no gap and a commit in mid-strip, latency against 16,424 cycles, old kernels to the end of the first strip)
+   * - S2
+     - A 75 lpi screen at 600 dpi with flat 4x4 dots of 0 on 255 has no strict 3x3 extremum, so the peak map stays empty and the screen is neither found nor descreened.
+     - high
+     - A pixel must be strictly below (above) its four earlier neighbours in raster order and below (above) or equal to the four later ones, so a flat dot gives one peak at its top-left pixel. Border pixels are excluded explicitly. Note that flat text strokes now give single peaks too.
+     - bench run ``test=flatdots`` (414 interior blocks must be halftone), model self-test ``check_flat_dots``
+   * - S3
+     - Software commits set A and starts writing set B before the next strip start. The load then takes half of A and half of B.
+     - medium
+     - A write to the programmed configuration while a commit is pending cancels the commit, so the active copy keeps its old complete set until software commits again.
+     - bench run ``test=commitwrites``, model self-test ``check_commit``
+   * - S4
+     - ``rst_pix_n`` falls just before a ``clk_reg`` edge while ``reg_ack`` is high. Its asynchronous clear of the register side's acknowledge path hits flops whose receivers are running, and the port can hang or acknowledge twice.
+     - high
+     - Nothing on ``clk_reg`` is reset by ``rst_pix_n``. The register side sees the pixel reset only through a synchroniser and hands it back, and the pixel side of the bridge stays idle until then. The register side takes no request in its ``reg_ack`` cycle.
+     - bench run ``test=resetack`` (pixel resets off every clock edge during transfers and in the ``reg_ack`` cycle, one ``reg_ack`` per transfer, no change between ``clk_reg`` edges)
+   * - S5
+     - At a regularizer turnaround the reads are 254, 255, 255, 254, and the write-back of 254 lands in the cycle of its second read.
+     - medium
+     - Already in the design: the first two columns of a pass are not read from the memory. They come from the turnaround register, so no read meets a write on one word, and the wrapper's assertion holds.
+     - bench run ``test=turnaround`` (the regions case under stalls of period 5 and 7; the wrapper assertion stops the run on a collision)

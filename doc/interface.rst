@@ -269,7 +269,7 @@ All registers are in the pixel domain and return to their reset values while ``r
      - ``COMMIT``
      - read, write
      - 0
-     - ``[0]`` write 1 to commit the programmed configuration. Reads 1 until the active copy has loaded it.
+     - ``[0]`` write 1 to commit the programmed configuration. Reads 1 until the active copy has loaded it, or until a write to the programmed copy has cancelled it.
 
 .. list-table:: Configuration (programmed copy)
    :header-rows: 1
@@ -315,37 +315,62 @@ Reads of the configuration return the programmed copy.
 Configuration commit
 --------------------
 
-Writes to 0x08 to 0x1F go to the programmed copy and change nothing in the pixel path.
+The configuration registers (0x08 to 0x0E and 0x10 to 0x1F) make up the programmed copy. Writes to them change nothing in the pixel path.
 A write of 1 to ``COMMIT[0]`` sets the commit pending.
 At the next strip start the active copy, which the pixel path uses, loads every field of the programmed copy, and the pending bit clears.
 A strip therefore runs, drain included, on one configuration from start to end, however the writes fall.
 If the block is idle at the commit, the load happens when the next strip's first pixel is taken.
-Writing 0 to ``COMMIT`` changes nothing. A commit while one is pending is merged with it.
+
+A write to any configuration register while a commit is pending cancels the commit, whatever the data.
+``COMMIT[0]`` and ``STATUS.COMMIT_PENDING`` then read 0, and the active copy keeps its configuration at the next strip start.
+So software writes a whole set and commits it last, and writes ``COMMIT`` again after any later change.
+For example, software writes kernel set A and commits during a strip, then starts on set B before the next strip start.
+The first write of B cancels the commit, the next strip runs on the configuration it had before A, and the commit written after the last word of B loads A and B together.
+``COMMIT`` reading 0 does not tell a load from a cancellation, so software that waits for a load writes no configuration until it has seen ``COMMIT`` fall.
+
+Writing 0 to ``COMMIT`` changes nothing, and a commit while one is pending is merged with it.
+Writes to any other address, including 0x0F, leave a pending commit as it is.
 Both copies reset to the values above.
 
 Where a register write meets an event of the pixel path in one ``clk_pix`` cycle, the outcome is fixed:
 
 - An error event and a write of 1 to its ``ERRORS`` bit in the same cycle leave the bit set.
-- A write to the programmed copy in the cycle of a load is not in that load, and goes into the next one after a new commit.
+- A write to the programmed copy in the cycle of a load is not in that load, and does not stop it. The pending bit clears, and the write goes into the next load after a new commit.
 - A write of 1 to ``COMMIT`` in the cycle of a load leaves the commit pending for the following strip start.
 
 Resets
 ------
 
-The two resets act independently.
+The two resets act independently. Each asserts asynchronously in its own domain, and the other domain learns of it a few of its own cycles later, through a synchroniser.
 
 While ``rst_pix_n`` is low, the whole pixel path and the register file are held at reset values:
 ``pix_in_ready`` and ``pix_out_valid`` are low, any strip in the block is lost, and nothing is taken at either stream.
-The register side of the block sees the pixel-domain reset through its own synchroniser and holds ``reg_ack`` low.
-A transfer that the register side has started is not acknowledged during the reset, and is carried out after the reset on the reset register values.
-A write that was acknowledged before the reset is lost with the rest of the register file.
-After ``rst_pix_n`` rises the pixel domain leaves reset two ``clk_pix`` edges later. From the cycle after that, ``pix_in_ready`` is high (the block is idle), and a pending register transfer is carried out.
+After ``rst_pix_n`` rises the pixel domain leaves reset two ``clk_pix`` edges later. From the cycle after that, ``pix_in_ready`` is high (the block is idle).
 The first input pixel may be offered in the first cycle after the reset ends. It is taken when ``pix_in_ready`` is high.
 After a reset the block waits for a strip start; pixels of an interrupted strip are dropped with ``NO_STRIP``.
+
+The register port goes on through a pixel-domain reset, and the host may hold its request or raise a new one at any time. Every request that the block takes gets exactly one ``reg_ack``, whenever the reset falls.
+
+.. list-table:: Register transfers and ``rst_pix_n``
+   :header-rows: 1
+
+   * - ``reg_ack`` of the transfer
+     - Carried out
+     - Outcome
+   * - before ``rst_pix_n`` falls, or at one of the first two ``clk_reg`` edges after it (the third, if the first edge falls within the synchroniser's settling time)
+     - before the reset
+     - A read returns the value before the reset. A write is lost with the rest of the register file.
+   * - later
+     - after the reset, and possibly also before it
+     - A read returns the reset value. A write takes effect on the reset values.
+
+Any other open transfer is acknowledged after the pixel domain has left reset, within about 200 ns (ten ``clk_reg`` cycles) after ``rst_pix_n`` rises.
+Such a transfer may have been carried out once before the reset as well. The reset returns every register to its reset value in between, and no register has a read side effect, so the outcome is always that of a single access after the reset.
 
 While ``rst_reg_n`` is low, ``reg_ack`` is low and no transfer is started.
 A transfer already handed to the pixel domain is carried out there or not, depending on when the reset falls, and its acknowledge is not given, so the host repeats it.
 A repeated write of the same value is harmless, and no register has a read side effect, so repeating is always safe.
-After ``rst_reg_n`` rises, the register side starts a new transfer only once the acknowledge of the old one has fallen,
-so a late acknowledge never ends a new transfer. The first transfer may be requested in the first cycle after the reset ends. The register side takes it three ``clk_reg`` cycles later, two for its reset synchroniser and one to let an old acknowledge settle.
-The pixel streams run on through a register-domain reset.
+The first transfer may be requested in the first cycle after the reset ends. The register side takes it at the third ``clk_reg`` edge after ``rst_reg_n`` rises, once its reset synchroniser has released,
+and a late acknowledge of the old transfer never ends it.
+The pixel streams and the pixel side of the register bridge run on through a register-domain reset.
+

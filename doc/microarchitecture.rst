@@ -56,6 +56,13 @@ Registered outputs, one new position per advance cycle.
 ``pixel_input`` also gives ``strip_start_event`` (one cycle, for the configuration load), ``busy``, ``draining``, ``line_count[15:0]``, ``strip_count[15:0]``
 and the six error events to ``register_file``, and takes ``enable`` from it.
 
+``line_done`` is the last signal to settle in ``pixel_input``, because it comes from ``output_room``
+through the handshake. Only a select follows it on the way into ``line_count``.
+The register ``line_count_ahead`` holds ``line_count`` + 1, except that a line done is added to it one
+cycle late, by ``line_done_last``. Their sum is the next count, and it comes from registers alone.
+This also covers two lines that end in consecutive cycles, such as a strip end in column 0 right after
+a full line. A strip start loads ``line_count_ahead`` with 1.
+
 Windows (``line_store``)
 ------------------------
 
@@ -85,6 +92,46 @@ Windows (``line_store``)
      - 5x5 pixels of the extended image, index 5(dy+2) + (dx+2)
 
 Both windows move one column per advance cycle, in raster order, and lag the position stream by a fixed number of advance cycles, 12 to 24.
+
+Banks 0 to 3 face the lower channel row and banks 4 to 7 the upper one. Over the banks only Metal5
+routes, so a net with loads in both rows has to cross the banks or detour through the west passage or
+the column gap. The line store is therefore split into three parts, and each part has its own copy of
+the position pipeline's first stages and its own clock gate on ``advance``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Stage 1 copy
+     - Stage 2 copy
+     - Further registers
+   * - channel row 0 (``g_channel[0]``, banks 0 to 3)
+     - ``active``, ``past_top``, ``front_valid``, ``filter_valid``, line bits 3 to 0, column
+     - ``active``, ``past_top``, line bits 3 to 0, column, read roles and slot bits of banks 0 to 3
+     - bank enable, write, address and read done (stage 3), write word, lane index, lane and phase delays
+   * - channel row 1 (``g_channel[1]``, banks 4 to 7)
+     - the same
+     - the same, for banks 4 to 7
+     - the same, for banks 4 to 7
+   * - window side, east of the banks
+     - ``first``, ``past_top``, ``front_valid``, ``filter_valid``, ``store``, pixel
+     - the same fields
+     - pixel, store and flag delays, stage 9 counters, crossbar, windows, window tags
+
+Each copy is fed from the position stream ports. Signals that reach both channel rows are then the
+position stream itself with ``advance`` and the reset, the crossbar's inputs, and the write words and
+their load enables from the window side, which sits east of the banks where both channel rows end.
+The decode that depends on the position stream alone, above all the test of ``pos_line`` against
+``last_line`` for the filter window, is built once by synthesis for the three copies and drives a few
+nets into each of them.
+
+The copies are equal registers, and flat synthesis would merge them back into one (``opt_merge``). Two
+things prevent that. Every copy is clocked through its own ``clock_gate``, and the gate cells are never
+merged. The stage 1 copies also carry a ``keep`` attribute on their ``always_ff`` blocks, which holds them
+apart even on a shared clock. Stage 2 and the bank controls then differ in their inputs and stay
+separate as well.
+
+Every output of ``line_store`` is cycle for cycle the same as before the split.
 
 Features (``edge_detect``)
 --------------------------
@@ -130,6 +177,44 @@ Peaks (``peak_detect``)
      - peak (row, 64w + i) in bit i
 
 Words come in raster order, one every 64 advance cycles, for every front row from 0 on.
+
+``peak_detect`` also takes ``strip_ended`` and ``last_line`` from the position stream.
+
+A pixel is a minimum if it is strictly below its neighbours earlier in raster order (NW, N, NE, W) and
+below or equal to the later ones (E, SW, S, SE), and a maximum the other way round. The window sum S
+chooses between them as before. A 4x4 dot of one luma value gives exactly one peak, at its top-left pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Logic
+     - Registers
+   * - 1
+     - eight 8-bit comparisons each way, minimum and maximum candidates with the border cleared, three row sums
+     - ``stage1_valid``, ``stage1_row``, ``stage1_col``, ``stage1_minimum``, ``stage1_maximum``, ``stage1_row_sum``
+   * - 2
+     - window sum, light or dark, peak bit shifted into the word
+     - ``peak_write``, ``peak_row``, ``peak_word``, ``peak_bits``
+
+In the synthesised netlist the candidates take 15 gate levels (2.1 ns at the slow corner before
+placement) and the window sum to the peak bit 13 levels (1.8 ns). The row sums, which did not change,
+remain the longest path of the unit.
+
+Border pixels:
+
+- Row 0 and column 0 need no logic. Their N and W neighbours are replicated copies of the pixel, so the
+  strict test fails. An assertion checks this in every simulation.
+- Column 1023 is cleared when ``front_col`` is 1023.
+- The last row is cleared when ``strip_ended`` is set and the two low bits of ``front_row`` equal those
+  of ``last_line``.
+
+Two bits are enough for the last row. ``strip_ended`` rises with the position of the strip end, in row
+H-1, and the front window lags the position stream by 12 to 24 advance cycles. Its row is then H-3 at
+the earliest, if the strip ends in one of the first columns of its line, and H-3 and H-2 differ from
+H-1 in their two low bits. Rows from H on are copies of the row above them and fail the strict test
+against N anyway, so a match there changes nothing. ``strip_ended`` falls at the next strip's first
+position, before any row of that strip reaches the front window.
 
 Estimate and label (``period_estimator``, ``block_classifier``)
 --------------------------------------------------------------

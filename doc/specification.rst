@@ -60,13 +60,37 @@ and ``colour``, set if any of its 16 pixels is coloured.
 Peaks
 -----
 
-Pixel (y, x) of the strip (0 <= y < H) is a peak if, over the 3x3 window centred on it in the extended image, with S the sum of the nine Y values:
+A peak marks the centre of a halftone dot, or of a light hole in a dark screen.
+Pixel (y, x) of the strip is compared with the eight neighbours of its 3x3 window in the extended image, and S is the sum of the nine Y values.
+The neighbours form two groups by raster order:
 
-- S >= 1152 (mean at least 128) and Y(y, x) is strictly below all eight neighbours, or
-- S < 1152 and Y(y, x) is strictly above all eight neighbours.
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Neighbours
+   * - earlier
+     - NW (y-1, x-1), N (y-1, x), NE (y-1, x+1), W (y, x-1)
+   * - later
+     - E (y, x+1), SW (y+1, x-1), S (y+1, x), SE (y+1, x+1)
+
+A pixel that is not on the border is a peak if
+
+- S >= 1152 (mean at least 128) and Y(y, x) is strictly below its four earlier neighbours and below or equal to its four later ones, or
+- S < 1152 and Y(y, x) is strictly above its four earlier neighbours and above or equal to its four later ones.
 
 So a light area looks for dark dot centres and a dark area for light holes, and the spacing of peaks is the screen's period, not half of it.
-A pixel on the border of the strip is never a peak, since one of its replicated neighbours equals it.
+Allowing equality with the later neighbours lets a dot with a flat core give a peak.
+A flat dot that is a rectangle of equal values gives exactly one, at its top-left pixel, because each of its other pixels has an equal neighbour to the W or N.
+For example, a 0-degree screen with a period of 8 pixels (75 lpi at 600 dpi) and 4x4 dots of luma 0 on paper of 255 has a peak at the top-left pixel of every dot,
+and the period estimate finds a spacing of 8 in both directions.
+Note that a flat stroke of text gives peaks in the same way. A block is still called halftone only where the spacings agree in both directions.
+
+Border. Pixels in row 0, row H-1, column 0 and column 1023 are never peaks.
+Row H-1 is the last line of the strip as it was taken, the line of the pixel with ``pix_in_strip_end``, filled to 1,024 pixels if that pixel is not in column 1023.
+In row 0 and column 0 the replicated N or W neighbour equals the pixel, so the comparison fails there anyway.
+In row H-1 and column 1023 only later neighbours are replicated, and equality with those is allowed, so the border rule alone keeps these pixels out.
+A strip of one or two lines therefore has no peaks.
 P(y, x) is 1 for a peak and 0 otherwise, and 0 outside the strip.
 
 Period estimate
@@ -273,6 +297,10 @@ Without stalls its latency is 13 x 1,024 + D cycles, with D under 100 (the measu
 Inside a strip the block takes one pixel per cycle.
 The store cannot lag less. A window of 16 lines holds row L-15 as its oldest, and the filter needs rows y-2 to y+2 and the frozen label, which is ready after line 4j+12.
 
+Configuration. The pixel path uses only the active copy of the configuration, which loads from the programmed copy at a strip start while a commit is pending.
+A write to the programmed copy while a commit is pending cancels the commit, so the active copy never loads a set that software has only partly written.
+The rule and its same-cycle cases are given under "Configuration commit" in :doc:`interface`.
+
 Schedules
 ---------
 
@@ -286,7 +314,7 @@ Rows below the strip are stored. In each drain line L the line store writes a co
 Clamping at the bottom from the rows already read would not serve, since from line H+2 on all three front rows are row H-1, whose bank is busy with a filter read in that line.
 
 Peak map. Row y of peaks is written in slot y mod 16, at address slot * 16 + column div 64, with peak (y, 64w + i) in bit i.
-Peaks of row y are found while line y+1 arrives and written one 64-bit word at a time.
+Peaks of row y are found while line y+1 arrives and written one 64-bit word at a time. The peaks of row H-1 are found during line H, the first drain line, so the strip end has always been taken by then and ``last_line`` holds H-1.
 Rows of the estimator's window below 0 are read as zero, since their slots hold stale data.
 
 Features. Block row j's features are complete after row 4j+3, that is, in line 4j+4 plus the window's lag, and are held until the classifier has used them in line 4j+7.
@@ -334,14 +362,68 @@ The pixel path and the register file run on ``clk_pix``. Only the register side 
 The register bridge crosses with a four-phase handshake. The register side takes a request into its payload register, raises its request level, and waits.
 The pixel side synchronises the level with two flops, carries out the access with the payload, which has been stable since before the level rose,
 registers the read data, and raises its acknowledge level. The register side synchronises that, pulses ``reg_ack`` with the data, and drops its request.
-The pixel side drops its acknowledge when it sees the request low, and the register side takes no new request until its synchronised acknowledge is low.
+The pixel side drops its acknowledge when it sees the request low. The register side takes no new request in the ``reg_ack`` cycle, nor until its synchronised acknowledge is low.
 
-``rst_pix_n`` resets the pixel domain through a reset synchroniser on ``clk_pix``, and also enters the register domain through a second reset synchroniser on ``clk_reg``,
-which clears the register side's acknowledge synchroniser and holds ``reg_ack`` low. The register side keeps its pending request, so the access is carried out after the reset.
-``rst_reg_n`` resets only the register side, which drops its request level.
+Each reset is asserted asynchronously in its own domain and released through a reset synchroniser on that domain's clock.
+No flop on ``clk_reg`` is reset by ``rst_pix_n``, and no flop on ``clk_pix`` by ``rst_reg_n``.
+A domain learns of the other's reset only through two-flop synchronisers, and acts on it synchronously.
+
+Pixel-domain reset. ``rst_pix_n`` clears the acknowledge level of the bridge's pixel side and sets its flag ``reset_pending``, which keeps the pixel side idle.
+The register side synchronises the flag and hands its synchronised copy straight back. It clears nothing itself.
+The pixel side clears the flag once it sees the copy high, and takes up requests again only when it has also seen the copy fall.
+By then the register side has sampled the acknowledge level low for at least two cycles, so any acknowledge from before the reset has either ended its transfer or left the synchroniser,
+and the request level that the pixel side acts on was sampled after that.
+An old acknowledge therefore never meets a new access, and a transfer that has been acknowledged is never carried out again.
+The read data register has no reset, so the data of an access before the reset stays stable while the register side may still take it.
+
+An acknowledge that was already in the register side's synchroniser when ``rst_pix_n`` fell still ends its transfer.
+So ``reg_ack`` can still rise at the first two ``clk_reg`` edges after the fall, or at the third when the first edge meets the fall within the synchroniser's settling time, for a transfer that the pixel domain carried out before the reset.
+Every other open transfer is carried out after the reset and acknowledged then.
+A transfer can therefore be carried out twice, once before the reset and once after it, and acknowledged once. This is harmless, because the reset returns every register to its reset value in between and no register has a read side effect,
+so the outcome is that of a single access after the reset.
+
+Register-domain reset. ``rst_reg_n`` resets the request level, ``reg_ack``, ``reg_rdata`` and both register-side synchronisers. The pixel side of the bridge runs on.
+It may still carry out the dropped request with the payload, which has no reset and stays stable until the next request is taken.
+It drops any acknowledge of that request within three ``clk_pix`` periods (25.4 ns) of the reset, while the acknowledge synchroniser samples again only from the first ``clk_reg`` edge after its release, more than two periods (40 ns) after the reset fell.
+A request taken in the first cycle after the reset therefore never meets an old acknowledge. This relies on three ``clk_pix`` periods being shorter than two ``clk_reg`` periods.
+
 The outcomes at the ports are listed in :doc:`interface`.
 
-Every crossing is a two-flop synchroniser on a level, or a payload held stable and qualified by one. No chain of the scan ends on a synchroniser's first stage.
+Every crossing is a two-flop synchroniser on a level, or a payload held stable and qualified by one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Clock
+     - Carries
+   * - ``u_reset_pix``
+     - ``clk_pix``
+     - release of ``rst_pix_n``
+   * - ``u_reset_reg``
+     - ``clk_reg``
+     - release of ``rst_reg_n``
+   * - ``u_register_bridge.u_request_sync``
+     - ``clk_pix``
+     - request level
+   * - ``u_register_bridge.u_acknowledge_sync``
+     - ``clk_reg``
+     - acknowledge level
+   * - ``u_register_bridge.u_reset_pending_sync``
+     - ``clk_reg``
+     - ``reset_pending``
+   * - ``u_register_bridge.u_reset_seen_sync``
+     - ``clk_pix``
+     - the register side's view of ``reset_pending``
+   * - payload (``access_write``, ``access_addr``, ``access_wdata``)
+     - ``clk_reg`` to ``clk_pix``
+     - qualified by the synchronised request
+   * - ``read_data``
+     - ``clk_pix`` to ``clk_reg``
+     - qualified by the synchronised acknowledge
+
+In test mode the reset synchronisers pass the ports straight through, so every flop on ``clk_pix`` that has a reset is reset from ``rst_pix_n`` and every one on ``clk_reg`` from ``rst_reg_n``.
+No chain of the scan ends on a synchroniser's first stage.
 
 Scan and test mode
 ------------------

@@ -2,6 +2,7 @@
 """Reference model of Potoroo-SEG, bit exact to the specification."""
 
 import argparse
+import copy
 import re
 import sys
 import time
@@ -61,12 +62,20 @@ HALFTONE = 8
 INVALID, INCOMING, PENDING, FROZEN, HISTORY = range(5)
 
 # Register map
+ADDRESS_STATUS = 0x02
+ADDRESS_COMMIT = 0x05
 ADDRESS_MODE = 0x08
 ADDRESS_THRESHOLDS = 0x09
 ADDRESS_HALFTONE = 0x0A
 ADDRESS_UNSHARP = 0x0B
 ADDRESS_PERIOD_CLASS = 0x0C
 ADDRESS_KERNEL = 0x10
+
+STATUS_COMMIT_PENDING = 0x4
+
+# every register of the programmed copy, whatever the number of candidates
+CONFIG_ADDRESSES = frozenset(range(ADDRESS_MODE, ADDRESS_PERIOD_CLASS + 3)) | \
+    frozenset(range(ADDRESS_KERNEL, ADDRESS_KERNEL + 16))
 
 DEFAULT_KERNEL = (36, 24, 16, 6, 4, 1)
 
@@ -170,6 +179,42 @@ class Config:
             raise ValueError("period class index does not fit its register field")
 
 
+class RegisterFile:
+    """Programmed and active configuration, and the commit between them.
+
+    Accesses and strip starts are applied in time order. Where both fall in one cycle, the load
+    goes first, which gives the outcomes that the interface page fixes for that cycle.
+    """
+
+    def __init__(self, candidates=None):
+        self.programmed = Config(candidates)
+        self.active = Config(candidates)
+        self.commit_pending = False
+
+    def write(self, address, value):
+        if address == ADDRESS_COMMIT:
+            self.commit_pending |= bool(value & 1)
+        elif address in CONFIG_ADDRESSES:
+            self.programmed.apply_write(address, value)
+            self.commit_pending = False
+
+    def read(self, address):
+        if address == ADDRESS_COMMIT:
+            return int(self.commit_pending)
+        if address == ADDRESS_STATUS:
+            # BUSY and DRAINING come from the pixel path, which is not timed here
+            return STATUS_COMMIT_PENDING if self.commit_pending else 0
+        if address in CONFIG_ADDRESSES:
+            return dict(self.programmed.register_writes()).get(address, 0)
+        raise ValueError(f"register 0x{address:02x} is not kept by the model")
+
+    def strip_start(self):
+        if self.commit_pending:
+            self.active = copy.deepcopy(self.programmed)
+            self.commit_pending = False
+        return copy.deepcopy(self.active)
+
+
 # Pixel planes and the extended image
 
 def block_rows(height):
@@ -210,17 +255,26 @@ def peaks(pixels):
     padded = extended(luma, np.arange(-1, height + 1), np.arange(-1, LINE_PIXELS + 1))
     centre = luma
 
+    # strict against the neighbours earlier in raster order, equality allowed against the later ones
     total = np.zeros_like(luma)
-    below_all = np.ones(luma.shape, bool)
-    above_all = np.ones(luma.shape, bool)
+    minimum = np.ones(luma.shape, bool)
+    maximum = np.ones(luma.shape, bool)
     for dy, dx, neighbour in window_views(padded, 1, height, LINE_PIXELS):
         total += neighbour
-        if dy == 0 and dx == 0:
-            continue
-        below_all &= centre < neighbour
-        above_all &= centre > neighbour
+        if (dy, dx) < (0, 0):
+            minimum &= centre < neighbour
+            maximum &= centre > neighbour
+        elif (dy, dx) > (0, 0):
+            minimum &= centre <= neighbour
+            maximum &= centre >= neighbour
+    peak_map = np.where(total >= 9 * 128, minimum, maximum)
 
-    return np.where(total >= 9 * 128, below_all, above_all)
+    # Replication makes the later neighbours of the last row and column copies of the pixel,
+    # which the comparison would accept, so the border is cleared here. The last row is
+    # H-1 of the strip as taken, fill included.
+    peak_map[[0, height - 1], :] = False
+    peak_map[:, [0, LINE_PIXELS - 1]] = False
+    return peak_map
 
 
 # Edge and colour features
@@ -554,6 +608,13 @@ def screen_peaks(height, period, row_offset, column_offset):
     return on_grid & inside & (rows >= row_offset) & (columns >= column_offset)
 
 
+def flat_dots(height, period, size, row_offset, column_offset):
+    rows = np.arange(height)[:, None]
+    columns = np.arange(LINE_PIXELS)[None, :]
+    inside = ((rows - row_offset) % period < size) & ((columns - column_offset) % period < size)
+    return np.where(inside, 0, 255)
+
+
 # Self-test checks
 
 def check_registers():
@@ -747,6 +808,87 @@ def check_screen_6():
     assert not np.array_equal(out_pixels & 0xFF, dot_screen(64, 6, 2, 3))
 
 
+def check_flat_dots():
+    # 75 lpi at 600 dpi, 4x4 dots of 0 on 255, with every dot whole inside the strip. Each dot
+    # gives one peak, at its top-left pixel.
+    height = 40
+    pixels = pack(flat_dots(height, 8, 4, 2, 3))
+    peak_map = peaks(pixels)
+    rows = np.arange(height)[:, None]
+    columns = np.arange(LINE_PIXELS)[None, :]
+    corners = ((rows - 2) % 8 == 0) & (rows < height - 4) & ((columns - 3) % 8 == 0) & (columns < LINE_PIXELS - 4)
+    assert np.array_equal(peak_map, corners)
+    assert peak_map.sum() == 5 * 128
+
+    estimate = estimates(peak_map)
+    assert (estimate["hbest"][estimate["hpeak"] > 0] == 8).all()
+    assert (estimate["vbest"][estimate["vpeak"] > 0] == 8).all()
+    full = estimate["hpeak"][3:, 2:254], estimate["vpeak"][3:, 2:254]
+    assert (full[0] > 0).all() and (full[1] > 0).all()
+
+    config = Config()
+    _, out_classes = process_strip(pixels, config)
+    labels = out_classes[::4, ::4]
+    assert (labels[2:, 1:255] == HALFTONE + config.period_class[8 - 2][1]).all()
+
+    # Dots cut by the last row and by column 1023 have their top-left pixel on the border and
+    # pass the comparison through replicated neighbours. The border rule alone removes them.
+    pixels = pack(flat_dots(height, 8, 4, 7, 7))
+    peak_map = peaks(pixels)
+    corners = ((rows - 7) % 8 == 0) & ((columns - 7) % 8 == 0)
+    inside = (rows < height - 1) & (columns < LINE_PIXELS - 1)
+    assert np.array_equal(peak_map, corners & inside)
+    assert (corners & ~inside).sum() == 128 + 4
+
+
+def check_commit():
+    registers = RegisterFile()
+    reset = Config()
+    first = Config()
+    first.kernels = [(40 + k, 24, 16, 8, 3, 1) for k in range(8)]
+    second = Config()
+    second.kernels = [(100 - k, 28, 12, 3, 1, 0) for k in range(8)]
+    first_words = first.register_writes()[-16:]
+    second_words = second.register_writes()[-16:]
+
+    for address, value in first_words:
+        registers.write(address, value)
+    registers.write(ADDRESS_COMMIT, 1)
+    assert registers.read(ADDRESS_COMMIT) == 1
+    assert registers.read(ADDRESS_STATUS) == STATUS_COMMIT_PENDING
+
+    # half a set written after the commit cancels it
+    for address, value in second_words[:8]:
+        registers.write(address, value)
+    assert registers.read(ADDRESS_COMMIT) == 0 and registers.read(ADDRESS_STATUS) == 0
+    assert registers.read(ADDRESS_KERNEL) == second_words[0][1]
+    assert registers.strip_start() == reset
+
+    # writes outside the configuration leave a commit pending, and commits merge
+    for address, value in second_words[8:]:
+        registers.write(address, value)
+    registers.write(ADDRESS_COMMIT, 1)
+    for address, value in ((0x01, 1), (0x03, 0x3F), (ADDRESS_COMMIT, 0), (ADDRESS_COMMIT, 1), (0x0F, 0xFFFF_FFFF)):
+        registers.write(address, value)
+    assert registers.read(ADDRESS_COMMIT) == 1
+    assert registers.strip_start() == second
+    assert registers.read(ADDRESS_COMMIT) == 0
+    assert registers.strip_start() == second
+
+    # PERIOD_CLASS word 2 cancels even when it holds no entry
+    registers.write(ADDRESS_COMMIT, 1)
+    registers.write(ADDRESS_PERIOD_CLASS + 2, 0)
+    assert registers.read(ADDRESS_COMMIT) == 0
+
+    # an access in the cycle of a load comes after it
+    registers.write(ADDRESS_COMMIT, 1)
+    assert registers.strip_start() == second
+    registers.write(ADDRESS_MODE, 1)
+    assert registers.read(ADDRESS_COMMIT) == 0 and not registers.strip_start().bypass
+    registers.write(ADDRESS_COMMIT, 1)
+    assert registers.strip_start().bypass
+
+
 def check_filter_flat():
     pixels = pack(np.full((9, LINE_PIXELS), 77), np.where(np.arange(LINE_PIXELS) % 2, 90, 200))
     config = Config()
@@ -778,6 +920,7 @@ def check_filter_flat():
 
 SELF_TESTS = (
     check_registers,
+    check_commit,
     check_weights,
     check_tie_break,
     check_column_step,
@@ -789,6 +932,7 @@ SELF_TESTS = (
     check_screen_17,
     check_screen_15,
     check_screen_6,
+    check_flat_dots,
 )
 
 

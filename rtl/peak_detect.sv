@@ -1,9 +1,16 @@
-// Strict 3x3 luma extrema of the front window, packed 64 to a peak word
+// Luma extrema of the front window, packed 64 to a peak word.
+// A pixel is a minimum when it lies strictly below its neighbours earlier in raster order and not above
+// the later ones, and a maximum the other way round, so a flat dot gives one peak, at its top-left pixel.
+// The window sum decides which of the two is looked for. The strip's last row and column 1023 are cleared
+// here, while row 0 and column 0 never pass the strict test, because their replicated N and W neighbours
+// equal the centre.
 module peak_detect (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             advance,
+  input  logic             strip_ended,
+  input  logic [15:0]      last_line,
   input  logic             front_valid,
   input  logic [15:0]      front_row,
   input  logic [9:0]       front_col,
@@ -34,6 +41,7 @@ module peak_detect (
   logic [7:0] below;
   logic [7:0] above;
 
+  // Neighbours 0 to 3 are NW, N, NE and W, and 4 to 7 are E, SW, S and SE
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       below[k] = luma[4] < luma[k < 4 ? k : k + 1];
@@ -41,11 +49,23 @@ module peak_detect (
     end
   end
 
+  // The strip's last row is the one that matches last_line while strip_ended is set. That flag rises
+  // with the strip end position, when the front row is at least last_line - 2, and rows below the
+  // strip repeat the row above and fail the strict test anyway. Two bits of the row are therefore
+  // enough to tell the last row from the two before it.
+  logic last_column;
+  logic last_row;
+  logic border;
+
+  assign last_column = &front_col;
+  assign last_row = strip_ended && front_row[1:0] == last_line[1:0];
+  assign border = last_column || last_row;
+
   logic            stage1_valid;
   logic [15:0]     stage1_row;
   logic [9:0]      stage1_col;
-  logic [7:0]      stage1_below;
-  logic [7:0]      stage1_above;
+  logic            stage1_minimum;
+  logic            stage1_maximum;
   logic [2:0][9:0] stage1_row_sum;
 
   always_ff @(posedge clk_advance or negedge rst_n) begin
@@ -59,8 +79,8 @@ module peak_detect (
   always_ff @(posedge clk_advance) begin
     stage1_row <= front_row;
     stage1_col <= front_col;
-    stage1_below <= below;
-    stage1_above <= above;
+    stage1_minimum <= !border && &below[3:0] && !(|above[7:4]);
+    stage1_maximum <= !border && &above[3:0] && !(|below[7:4]);
     for (int r = 0; r < 3; r++) begin
       stage1_row_sum[r] <= {2'd0, luma[3 * r]} + {2'd0, luma[3 * r + 1]} + {2'd0, luma[3 * r + 2]};
     end
@@ -75,13 +95,16 @@ module peak_detect (
   // A light area (mean 128 or more) looks for dark dots, a dark one for light holes
   assign window_sum = {2'd0, stage1_row_sum[0]} + {2'd0, stage1_row_sum[1]} + {2'd0, stage1_row_sum[2]};
   assign light = window_sum >= 12'd1152;
-  assign peak = light ? &stage1_below : &stage1_above;
+  assign peak = light ? stage1_minimum : stage1_maximum;
 
   always_ff @(posedge clk_advance or negedge rst_n) begin
     if (!rst_n) begin
       peak_write <= 1'b0;
     end else begin
       peak_write <= stage1_valid && stage1_col[5:0] == 6'd63;
+      if (stage1_valid && (stage1_row == 16'd0 || stage1_col == 10'd0)) begin
+        assert (!stage1_minimum && !stage1_maximum) else $error("extremum found on row 0 or column 0");
+      end
     end
   end
 

@@ -94,6 +94,9 @@ module pixel_input (
   logic [9:0] next_col;
   logic [15:0] next_line;
   logic [5:0] error_next;
+  logic line_done_last;
+  logic [15:0] line_count_ahead;
+  logic [15:0] line_count_next;
   logic clk_position;
 
   // input buffer
@@ -222,6 +225,12 @@ module pixel_input (
     error_next[ERROR_NO_STRIP] = drop;
   end
 
+  // Line count
+  // line_done comes late from the handshake, so only a select may follow it. line_count_ahead is
+  // line_count + 1 but takes in a line done one cycle late, which keeps the increment off the path
+  // from line_done even when two lines end in consecutive cycles.
+  assign line_count_next = line_count_ahead + 16'(line_done_last);
+
   // control registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,7 +239,9 @@ module pixel_input (
       advance <= 1'b0;
       strip_start_event <= 1'b0;
       error_events <= '0;
+      line_done_last <= 1'b0;
       line_count <= '0;
+      line_count_ahead <= 16'd1;
       strip_count <= '0;
     end else begin
       state <= state_next;
@@ -238,10 +249,15 @@ module pixel_input (
       advance <= advance_next;
       strip_start_event <= start;
       error_events <= error_next;
+      line_done_last <= line_done;
       if (start) begin
         line_count <= 16'(line_done);
-      end else if (line_done) begin
-        line_count <= line_count + 16'd1;
+        line_count_ahead <= 16'd1;
+      end else begin
+        if (line_done) begin
+          line_count <= line_count_next;
+        end
+        line_count_ahead <= line_count_next;
       end
       strip_count <= strip_count + 16'(strip_done);
       if (output_last) begin

@@ -40,7 +40,6 @@ module potoroo_seg
   // resets
   logic rst_n;
   logic rst_reg_sync_n;
-  logic rst_pix_sync_reg_n;
 
   reset_sync u_reset_pix (
     .clk(clk_pix),
@@ -54,15 +53,6 @@ module potoroo_seg
     .rst_n_in(rst_reg_n),
     .test_mode(test_mode),
     .rst_n_out(rst_reg_sync_n)
-  );
-
-  // The pixel-domain reset also clears the register side's acknowledge path, so an
-  // acknowledge in flight across a pixel-domain reset is dropped.
-  reset_sync u_reset_pix_in_reg (
-    .clk(clk_reg),
-    .rst_n_in(rst_pix_n),
-    .test_mode(test_mode),
-    .rst_n_out(rst_pix_sync_reg_n)
   );
 
   // scan chains are stitched by the flow
@@ -190,6 +180,8 @@ module potoroo_seg
     .rst_n(rst_n),
     .scan_en(scan_en),
     .advance(advance),
+    .strip_ended(strip_ended),
+    .last_line(last_line),
     .front_valid(front_valid),
     .front_row(front_row),
     .front_col(front_col),
@@ -352,7 +344,6 @@ module potoroo_seg
   register_bridge u_register_bridge (
     .clk_reg(clk_reg),
     .rst_reg_n(rst_reg_sync_n),
-    .rst_pix_sync_reg_n(rst_pix_sync_reg_n),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

@@ -1,12 +1,12 @@
 // Register port crossing from clk_reg to the register file on clk_pix, by a four-phase handshake on two levels.
 // The register side takes a request into its payload register and raises its request level. The pixel side carries out
 // the access once the level has passed its synchroniser, registers the read data and raises its acknowledge level, which the
-// register side turns into the reg_ack pulse. The pixel-domain reset clears the acknowledge path but keeps the request pending.
+// register side turns into the reg_ack pulse. After a pixel-domain reset the pixel side stays idle until the register side
+// has seen the reset and then seen it end, so an acknowledge from before the reset never meets a new access.
 module register_bridge (
   // register side
   input logic clk_reg,
   input logic rst_reg_n,
-  input logic rst_pix_sync_reg_n,
   input logic reg_req,
   input logic reg_write,
   input logic [7:0] reg_addr,
@@ -25,17 +25,23 @@ module register_bridge (
 );
 
   logic request_level;
-  logic reset_settled;
   logic acknowledge_sync;
+  logic reset_pending_sync;
   logic take;
   logic complete;
-  logic reply_rst_n;
   logic request_sync;
+  logic reset_seen;
+  logic reset_pending;
+  logic running;
   logic acknowledge_level;
   logic [31:0] read_data;
 
   // register side
-  assign take = reg_req && reset_settled && !request_level && !acknowledge_sync;
+
+  // A pixel reset can clear the acknowledge before reg_ack, and the request still held in the
+  // reg_ack cycle must not then start a second transfer.
+  assign take = reg_req && !request_level && !acknowledge_sync && !reg_ack;
+
   assign complete = request_level && acknowledge_sync;
 
   // The payload has no reset. After a register-side reset the pixel side may still be carrying out
@@ -48,41 +54,37 @@ module register_bridge (
     end
   end
 
-  // The pixel side can still carry out a request dropped by rst_reg_n and raise its acknowledge up to three
-  // clk_pix cycles after the reset fell. We wait one cycle after the reset so that this acknowledge has reached
-  // the synchroniser's output and holds off the next request, which it would otherwise complete.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request_level <= 1'b0;
-      reset_settled <= 1'b0;
+      reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
       request_level <= take || (request_level && !complete);
-      reset_settled <= 1'b1;
+      reg_ack <= complete;
       if (complete) begin
-        reg_rdata <= read_data;
+        reg_rdata <= access_write ? 32'd0 : read_data;
       end
     end
   end
 
-  // Only the pixel-domain reset clears the acknowledge synchroniser, so it keeps tracking the pixel side
-  // through a register-side reset.
+  // Both synchronisers restart with the register side. After rst_reg_n the acknowledge synchroniser
+  // first samples more than two clk_reg periods after the reset fell, when the pixel side has long
+  // dropped any acknowledge of the dropped request (within three clk_pix periods), so a request
+  // taken at once never meets an old acknowledge.
   sync_2ff u_acknowledge_sync (
     .clk(clk_reg),
-    .rst_n(rst_pix_sync_reg_n),
+    .rst_n(rst_reg_n),
     .d(acknowledge_level),
     .q(acknowledge_sync)
   );
 
-  assign reply_rst_n = rst_reg_n && rst_pix_sync_reg_n;
-
-  always_ff @(posedge clk_reg or negedge reply_rst_n) begin
-    if (!reply_rst_n) begin
-      reg_ack <= 1'b0;
-    end else begin
-      reg_ack <= complete;
-    end
-  end
+  sync_2ff u_reset_pending_sync (
+    .clk(clk_reg),
+    .rst_n(rst_reg_n),
+    .d(reset_pending),
+    .q(reset_pending_sync)
+  );
 
   // pixel side
   sync_2ff u_request_sync (
@@ -92,19 +94,33 @@ module register_bridge (
     .q(request_sync)
   );
 
-  assign access = request_sync && !acknowledge_level;
+  sync_2ff u_reset_seen_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(reset_pending_sync),
+    .q(reset_seen)
+  );
+
+  // reset_pending is set by the pixel reset and falls once the register side has seen it. The pixel side
+  // runs again only when the register side has seen it fall, so the request level that it then acts on
+  // was sampled after the last acknowledge that the register side could take from before the reset.
+  assign running = !reset_pending && !reset_seen;
+  assign access = request_sync && running && !acknowledge_level;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_pending <= 1'b1;
       acknowledge_level <= 1'b0;
     end else begin
-      acknowledge_level <= request_sync;
+      reset_pending <= reset_pending && !reset_seen;
+      acknowledge_level <= request_sync && running;
     end
   end
 
+  // no reset, so that the data stays stable for a register side that takes it across a pixel reset
   always_ff @(posedge clk) begin
     if (access) begin
-      read_data <= access_write ? 32'd0 : access_rdata;
+      read_data <= access_rdata;
     end
   end
 

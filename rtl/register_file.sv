@@ -82,6 +82,7 @@ module register_file
   logic write;
   logic commit_pending;
   logic commit_write;
+  logic configuration_write;
   logic load;
   logic [5:0] errors;
   logic [5:0] errors_clear;
@@ -104,8 +105,13 @@ module register_file
   assign load = strip_start_event && commit_pending;
   assign errors_clear = (write && access_addr == ADDRESS_ERRORS) ? access_wdata[5:0] : 6'd0;
 
-  // A new error event wins over a clear in the same cycle, and a commit written in the cycle
-  // of a load stays pending for the next strip start.
+  // every register of the programmed copy, 0x08 to 0x0E and 0x10 to 0x1F
+  assign configuration_write = write && ((access_addr >= ADDRESS_MODE && access_addr <= ADDRESS_PERIOD_CLASS + 8'd2)
+                                         || access_addr[7:4] == ADDRESS_KERNEL[7:4]);
+
+  // A new error event wins over a clear in the same cycle. A write to the programmed copy cancels a
+  // pending commit, so that a half-written set never loads, and a commit written in the cycle of a
+  // load stays pending for the next strip start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b1;
@@ -120,7 +126,7 @@ module register_file
         bypass <= access_wdata[0];
       end
       errors <= (errors & ~errors_clear) | error_events;
-      commit_pending <= commit_write || (commit_pending && !load);
+      commit_pending <= commit_write || (commit_pending && !load && !configuration_write);
     end
   end
 

@@ -78,12 +78,17 @@ reason = "in test mode the reset synchronisers pass the reset ports straight to 
 scheme = "reset"
 from = ["rst_pix_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asynchronous resets, each released through its reset synchroniser; rst_pix_n also enters the register domain through its own"
+reason = "asynchronous resets, each released through the reset synchroniser of its own clock; neither resets a flop of the other clock"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_bridge.request_level", "u_register_bridge.acknowledge_level"]
 reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.reset_pending", "u_register_bridge.u_reset_pending_sync.stage2_q"]
+reason = "pixel-domain reset flag of the register bridge and the register side's synchronised copy of it, handed back to the pixel side"
 
 [[crossing]]
 scheme = "qualified"
@@ -93,7 +98,7 @@ reason = "payload loaded only when a request is taken and held until it is ackno
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_bridge.read_data"]
-reason = "read data held from the access until the next request; the register side loads it only when the synchronised acknowledge completes the transfer"
+reason = "read data held from the access until the next access, which needs a new request; the register side loads it only when the synchronised acknowledge completes the transfer"
 
 [[crossing]]
 scheme = "static"

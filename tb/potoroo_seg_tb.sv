@@ -10,6 +10,7 @@ module potoroo_seg_tb;
   localparam int WRITES_MAX = 256;
   localparam int SEGMENTS_MAX = 64;
   localparam int LATENCY_BOUND = 13 * LINE_PIXELS + 100;
+  localparam int LATENCY_LIMIT = 16 * LINE_PIXELS + 40;
   localparam int PROGRESS_LIMIT = 20000;
   localparam int READY_RETURN_LIMIT = 8;
   localparam longint REG_HALF_PS = 10000;
@@ -307,6 +308,7 @@ module potoroo_seg_tb;
   int out_stop = 0;
   int out_strip_base = 0;
   longint out_cycle [OUTPUTS_MAX];
+  logic [3:0] out_label [OUTPUTS_MAX];
   logic shown_valid = 1'b0;
   logic [23:0] shown_payload = '0;
   logic in_drain = 1'b0;
@@ -365,6 +367,7 @@ module potoroo_seg_tb;
                      want[23:20], want[19:16], want[15:0]));
     end
     out_cycle[out_next] = cycle;
+    out_label[out_next] = got[19:16];
     out_next++;
     last_progress = cycle;
   endfunction
@@ -438,6 +441,7 @@ module potoroo_seg_tb;
   // Register-side monitor
 
   logic ack_seen = 1'b0;
+  int pixel_reset_edges = 0;
 
   always @(posedge clk_reg) begin
     if (checking) begin
@@ -451,7 +455,9 @@ module potoroo_seg_tb;
         if (!reg_req) begin
           fail("reg_ack without a request");
         end
-        if (!rst_reg_n || !rst_pix_n) begin
+        // The register side sees the pixel reset through its own synchroniser, so an
+        // acknowledge may still end in the first three clk_reg edges of that reset.
+        if (!rst_reg_n || pixel_reset_edges >= 3) begin
           fail("reg_ack during a reset");
         end
         if ($isunknown(reg_rdata)) begin
@@ -460,6 +466,25 @@ module potoroo_seg_tb;
       end
     end
     ack_seen = reg_ack;
+    pixel_reset_edges = rst_pix_n ? 0 : pixel_reset_edges + 1;
+  end
+
+  // reg_ack moves only on a clk_reg edge, or when rst_reg_n asserts
+  logic ack_timing = 1'b0;
+  int ack_rises = 0;
+
+  function automatic logic register_edge_now();
+    return clk_reg && (now_ps() - REG_FIRST_EDGE_PS) % (2 * REG_HALF_PS) == 0;
+  endfunction
+
+  always @(reg_ack) begin
+    if (checking && ack_timing && rst_reg_n && !register_edge_now()) begin
+      fail($sformatf("reg_ack went to %b between clk_reg edges", reg_ack));
+    end
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
   end
 
   // Register host
@@ -834,6 +859,12 @@ module potoroo_seg_tb;
     return '0;
   endfunction
 
+  // registers of the programmed copy, whose writes cancel a pending commit
+  function automatic logic programmed_address(logic [7:0] address);
+    return (address >= ADDRESS_MODE && address <= ADDRESS_PERIOD_CLASS + 2)
+           || (address >= ADDRESS_KERNEL && address < ADDRESS_KERNEL + 16);
+  endfunction
+
   logic [31:0] value_patterns [3] = '{32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
   logic [31:0] shadow [256];
   logic commit_pending = 1'b0;
@@ -854,6 +885,7 @@ module potoroo_seg_tb;
       shadow[address] = shadow[address] & ~value;
     end else begin
       shadow[address] = (shadow[address] & ~write_mask(address)) | (value & write_mask(address));
+      commit_pending = commit_pending && !programmed_address(address);
     end
     shadow[ADDRESS_COMMIT] = {31'b0, commit_pending};
     shadow[ADDRESS_STATUS] = commit_pending ? STATUS_COMMIT_PENDING : '0;
@@ -978,6 +1010,9 @@ module potoroo_seg_tb;
   task automatic register_traffic();
     logic [31:0] value;
     logic [7:0] address;
+
+    // A write to the programmed copy would cancel the case's commit before the first strip loads it
+    wait_taken(segment_first[0] + 1);
     while (background) begin
       case (random_below(RANDOM_HOST, 4))
         0: expect_register(ADDRESS_ID, ID_VALUE, "ID beside pixel traffic");
@@ -1256,6 +1291,8 @@ module potoroo_seg_tb;
     logic write;
     logic [31:0] wdata;
     realtime request_time;
+    realtime reset_time;
+    realtime acked_time;
     int first;
 
     write = (i % 2) == 0;
@@ -1270,13 +1307,17 @@ module potoroo_seg_tb;
         @(posedge clk_reg);
         request_time = $realtime;
         fork
-          transfer(write, ADDRESS_THRESHOLDS, wdata, 1'b0, rdata, acked);
+          begin
+            transfer(write, ADDRESS_THRESHOLDS, wdata, 1'b0, rdata, acked);
+            acked_time = $realtime;
+          end
           begin
             #(20.0 + reset_offset(i));
-            acked_before = last_ack_time > request_time;
+            reset_time = $realtime;
             rst_pix_n = 1'b0;
             #(reset_width(i));
             rst_pix_n = 1'b1;
+            acked_before = last_ack_time > request_time;
             fork
               expect_ready_after_release();
               if (acked_before) begin
@@ -1290,6 +1331,10 @@ module potoroo_seg_tb;
         join
       end
     join
+
+    // The register side sees the pixel reset through its synchroniser, so a transfer whose
+    // acknowledge ends by the third clk_reg edge of the reset was carried out before it.
+    acked_before = acked && acked_time <= reset_time + 6.0 * real'(REG_HALF_PS) / 1000.0 + DRIVE_SKEW_NS;
 
     // an acknowledged write is lost with the reset, one still open is carried out afterwards
     if (acked_before) begin
@@ -1418,37 +1463,411 @@ module potoroo_seg_tb;
     expect_counts(strip_count, strip_lines(strip_count - 1), "COUNTS after the last image");
   endtask
 
+  // Commits across strips
+
+  // Group 0 goes in before the first strip, group 1 in the middle of it, and group s+2 while
+  // strip s drains, before the next strip start has been taken.
+  logic pending_expected = 1'b0;
+
+  // A write to the programmed copy cancels a pending commit
+  task automatic apply_group_checked(input int group);
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    for (int i = 0; i < write_count; i++) begin
+      if (int'(writes[i + 1][47:40]) == group) begin
+        address = writes[i + 1][39:32];
+        data = writes[i + 1][31:0];
+        write_register(address, data);
+        if (address == ADDRESS_COMMIT) begin
+          pending_expected = pending_expected | data[0];
+        end else if (programmed_address(address)) begin
+          pending_expected = 1'b0;
+        end
+        read_register(ADDRESS_COMMIT, value);
+        if (value !== {31'b0, pending_expected}) begin
+          fail($sformatf("COMMIT reads %08h after the write of %08h to 0x%02h in group %0d, expected %0d", value, data,
+                         address, group, pending_expected));
+        end
+        read_register(ADDRESS_STATUS, value);
+        if (value[2] !== pending_expected) begin
+          fail($sformatf("STATUS reads %08h after the write of %08h to 0x%02h in group %0d, expected pending %0d",
+                         value, data, address, group, pending_expected));
+        end
+      end
+    end
+  endtask
+
+  function automatic logic group_has_writes(input int group);
+    for (int i = 0; i < write_count; i++) begin
+      if (int'(writes[i + 1][47:40]) == group) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic run_commit_strips();
+    logic [31:0] value;
+    longint latency;
+    longint worst_latency;
+
+    power_on();
+    pending_expected = 1'b0;
+    apply_group_checked(0);
+    out_stop = expected_count;
+    fork
+      for (int s = 0; s < segment_count; s++) begin
+        feed_segment(s);
+      end
+      for (int s = 0; s < segment_count; s++) begin
+        wait_taken(segment_first[s] + 16);
+        pending_expected = 1'b0;
+        expect_register(ADDRESS_COMMIT, '0, "COMMIT once a strip has started");
+        if (s == 0) begin
+          wait_taken((segment_first[0] + segment_end(0)) / 2);
+          apply_group_checked(1);
+          if (taken >= segment_end(0)) begin
+            fail("the commit in mid-strip ended after the strip");
+          end
+        end
+        wait_taken(segment_end(s));
+        if (group_has_writes(s + 2)) begin
+          apply_group_checked(s + 2);
+          read_register(ADDRESS_STATUS, value);
+          if (value[1:0] != 2'b11 || taken != segment_end(s)) begin
+            fail($sformatf("the writes after strip %0d did not end inside its drain", s));
+          end
+        end
+      end
+    join
+    wait_outputs(expected_count);
+    wait_cycles(8);
+
+    // the next strip waits for the whole drain, and no pixel waits long
+    if (beat_count != expected_count || segment_count != strip_count) begin
+      fail("case has dropped or filled pixels");
+      return;
+    end
+    for (int s = 1; s < segment_count; s++) begin
+      if (in_cycle[segment_first[s]] <= out_cycle[strip_first[s] - 1]) begin
+        fail($sformatf("strip %0d was taken %0d cycles before strip %0d had left", s,
+                       out_cycle[strip_first[s] - 1] - in_cycle[segment_first[s]] + 1, s - 1));
+      end
+    end
+    worst_latency = 0;
+    for (int i = 0; i < expected_count; i++) begin
+      latency = out_cycle[i] - in_cycle[i];
+      if (latency > worst_latency) begin
+        worst_latency = latency;
+      end
+    end
+    $display("worst latency %0d cycles", worst_latency);
+    if (worst_latency > longint'(LATENCY_LIMIT)) begin
+      fail($sformatf("latency %0d cycles, above the limit of %0d", worst_latency, LATENCY_LIMIT));
+    end
+    expect_counts(strip_count, strip_lines(strip_count - 1), "COUNTS after the committed strips");
+    expect_register(ADDRESS_ERRORS, '0, "ERRORS after the committed strips");
+  endtask
+
+  // Flat dots
+
+  function automatic logic [7:0] input_luma(input int strip, input int row, input int column);
+    return beat(segment_first[strip] + row * LINE_PIXELS + column)[7:0];
+  endfunction
+
+  // An 18x18 area of luma 0 and 255 only, with dots in it, that repeats every 8 pixels both ways
+  function automatic logic flat_screen(input int strip, input int top, input int left);
+    logic [7:0] luma;
+    logic dark;
+    dark = 1'b0;
+    for (int y = top; y < top + 18; y++) begin
+      for (int x = left; x < left + 18; x++) begin
+        luma = input_luma(strip, y, x);
+        if (luma != 8'd0 && luma != 8'd255) begin
+          return 1'b0;
+        end
+        dark = dark || luma == 8'd0;
+        if (y + 8 < top + 18 && input_luma(strip, y + 8, x) != luma) begin
+          return 1'b0;
+        end
+        if (x + 8 < left + 18 && input_luma(strip, y, x + 8) != luma) begin
+          return 1'b0;
+        end
+      end
+    end
+    return dark;
+  endfunction
+
+  // Blocks whose estimator window and its 3x3 margin lie inside the screen must be halftone
+  task automatic check_screen_labels(input int strip);
+    int lines;
+    int screened;
+    int wrong;
+    logic [3:0] label;
+    logic halftone;
+    lines = strip_lines(strip);
+    screened = 0;
+    wrong = 0;
+    for (int j = 3; 4 * j + 6 < lines; j++) begin
+      for (int c = 3; c < BLOCK_COLUMNS - 2; c++) begin
+        if (flat_screen(strip, 4 * j - 11, 4 * c - 9)) begin
+          screened++;
+          halftone = 1'b1;
+          for (int y = 4 * j; y < 4 * j + 4; y++) begin
+            for (int x = 4 * c; x < 4 * c + 4; x++) begin
+              label = out_label[strip_first[strip] + y * LINE_PIXELS + x];
+              halftone = halftone && label >= 4'd8;
+            end
+          end
+          if (!halftone && wrong == 0) begin
+            $display("first block of the screen that is not halftone: (%0d, %0d) of strip %0d, label %0d", j, c,
+                     strip, out_label[strip_first[strip] + 4 * j * LINE_PIXELS + 4 * c]);
+          end
+          wrong += int'(!halftone);
+        end
+      end
+    end
+    $display("strip %0d: %0d blocks inside a flat-dot screen", strip, screened);
+    if (screened == 0) begin
+      fail($sformatf("strip %0d holds no block inside a flat-dot screen", strip));
+    end else if (wrong > 0) begin
+      fail($sformatf("strip %0d: %0d of %0d blocks inside the flat-dot screen are not halftone", strip, wrong,
+                     screened));
+    end
+  endtask
+
+  task automatic run_flat_dots();
+    run_images();
+    for (int s = 0; s < strip_count; s++) begin
+      check_screen_labels(s);
+    end
+  endtask
+
+  // Label map turnarounds
+
+  // The label map's wrapper asserts that its ports never meet on one word. The first strip runs
+  // at full rate, and the rest under stalls on both streams that fall on every phase of the word period.
+  task automatic run_turnaround();
+    power_on();
+    apply_writes(0);
+    out_stop = expected_count;
+    feed_segment(0);
+    valid_mode = FLOW_PATTERN;
+    valid_pattern = 16'h001B;
+    valid_pattern_length = 5;
+    ready_mode = FLOW_PATTERN;
+    ready_pattern = 16'h006D;
+    ready_pattern_length = 7;
+    for (int s = 1; s < segment_count; s++) begin
+      feed_segment(s);
+    end
+    wait_outputs(expected_count);
+    valid_mode = FLOW_ALWAYS;
+    ready_mode = FLOW_ALWAYS;
+    wait_cycles(8);
+    expect_counts(strip_count, strip_lines(strip_count - 1), "COUNTS after the turnarounds");
+    expect_register(ADDRESS_ERRORS, '0, "ERRORS after the turnarounds");
+  endtask
+
+  // Pixel reset against the register port
+
+  localparam int ACK_DELAYS = 5;
+  localparam int FLIGHT_OFFSETS = 9;
+
+  // After the edge that raised reg_ack, so the reset falls inside the acknowledge cycle
+  function automatic real ack_delay(int i);
+    return 0.5 + 4.0 * real'(i);
+  endfunction
+
+  // After the clk_reg edge that samples the request, through the whole transfer
+  function automatic real flight_offset(int i);
+    return 3.5 + 11.0 * real'(i);
+  endfunction
+
+  // Each transfer must end with exactly one reg_ack, and the port must answer the next one
+  task automatic finish_round(input logic write, input logic [31:0] wdata, input logic acked, input int rises,
+                              input string when);
+    logic [31:0] value;
+    string kind;
+    kind = write ? "write" : "read";
+    repeat (12) @(posedge clk_reg);
+    if (!acked) begin
+      fail($sformatf("no reg_ack for a %s with a pixel reset %s", kind, when));
+    end
+    if (ack_rises - rises != 1) begin
+      fail($sformatf("%0d reg_ack pulses for one %s with a pixel reset %s", ack_rises - rises, kind, when));
+    end
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after a pixel reset against a transfer");
+    read_register(ADDRESS_THRESHOLDS, value);
+    if (value !== THRESHOLDS_RESET && !(write && value === wdata)) begin
+      fail($sformatf("THRESHOLDS reads %08h after a pixel reset %s", value, when));
+    end
+  endtask
+
+  task automatic pixel_reset_at_ack(input int i, input logic write);
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic acked;
+    logic seen;
+    int rises;
+    string when;
+
+    wdata = 32'h0002_0000 | 32'(i * 32'h0101);
+    write_register(ADDRESS_THRESHOLDS, THRESHOLDS_PRESET);
+    rises = ack_rises;
+    seen = 1'b0;
+    when = $sformatf("%0.1f ns into reg_ack", ack_delay(i));
+    fork
+      transfer(write, ADDRESS_THRESHOLDS, wdata, 1'b1, rdata, acked);
+      begin
+        for (int k = 0; k < 300 && !seen; k++) begin
+          @(posedge clk_reg);
+          #(ack_delay(i));
+          seen = reg_ack;
+        end
+        if (!seen) begin
+          fail("no reg_ack to reset against");
+        end else begin
+          leave_edge();
+          rst_pix_n = 1'b0;
+          #(reset_width(i));
+          rst_pix_n = 1'b1;
+        end
+      end
+    join
+    finish_round(write, wdata, acked, rises, when);
+  endtask
+
+  task automatic pixel_reset_in_flight(input int i, input logic write);
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic acked;
+    int rises;
+    string when;
+
+    wdata = 32'h0001_0000 | 32'(i * 32'h0111);
+    write_register(ADDRESS_THRESHOLDS, THRESHOLDS_PRESET);
+    rises = ack_rises;
+    when = $sformatf("%0.1f ns after the request was sampled", flight_offset(i));
+    @(posedge clk_reg);
+    fork
+      transfer(write, ADDRESS_THRESHOLDS, wdata, 1'b0, rdata, acked);
+      begin
+        #(2.0 * real'(REG_HALF_PS) / 1000.0 + flight_offset(i));
+        leave_edge();
+        rst_pix_n = 1'b0;
+        #(reset_width(i + 1));
+        rst_pix_n = 1'b1;
+      end
+    join
+    finish_round(write, wdata, acked, rises, when);
+  endtask
+
+  task automatic run_resetack();
+    power_on();
+    ack_timing = 1'b1;
+    for (int i = 0; i < ACK_DELAYS; i++) begin
+      pixel_reset_at_ack(i, 1'b0);
+      pixel_reset_at_ack(i, 1'b1);
+    end
+    for (int i = 0; i < FLIGHT_OFFSETS; i++) begin
+      pixel_reset_in_flight(i, i % 2 == 0);
+    end
+    ack_timing = 1'b0;
+    expect_register(ADDRESS_STATUS, '0, "STATUS after the pixel resets");
+  endtask
+
   // Run
 
-  initial begin
-    #4000000.0;
-    fail("run longer than 4 ms");
-    finish_run();
-  end
+  // Several tests may share a run (+test=first,second). Each starts from a power-on reset and
+  // has its own 4 ms watchdog.
+  realtime test_start = 0.0;
+  string tests [$];
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
+    forever begin
+      #100000.0;
+      if ($realtime - test_start > 4000000.0) begin
+        fail($sformatf("test %s longer than 4 ms", test_name));
+        finish_run();
+      end
+    end
+  end
+
+  function automatic string case_of(string name);
+    case (name)
+      "resetack": return "";
+      "turnaround": return "regions";
+      default: return name;
+    endcase
+  endfunction
+
+  task automatic start_test(input string name);
+    test_name = name;
+    test_start = $realtime;
+    beat_count = 0;
+    expected_count = 0;
+    write_count = 0;
+    segment_count = 0;
+    strip_count = 0;
+    segment_first[0] = 0;
+    strip_first[0] = 0;
+    out_next = 0;
+    out_stop = 0;
+    out_strip_base = 0;
+    taken = 0;
+    valid_mode = FLOW_ALWAYS;
+    ready_mode = FLOW_ALWAYS;
+    hold_on_strip_end = 0;
+    hold_left = 0;
+    hold_index = -1;
+    enable_expected = 1'b1;
+    if (case_of(name) != "") begin
+      load_case(case_of(name));
+    end
+  endtask
+
+  initial begin
+    string list;
+    int first;
+    if (!$value$plusargs("test=%s", list)) begin
       fail("no +test given");
       finish_run();
     end
-    load_case(test_name);
-    case (test_name)
-      "workload": run_workload();
-      "stalls": run_stalls();
-      "classes": run_classes();
-      "edges": run_edges();
-      "framing": run_framing();
-      "registers": run_registers();
-      "resets": run_resets();
-      "regions", "estimator": run_images();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_cycles(20);
-    if (out_next != out_stop) begin
-      fail($sformatf("%0d of %0d output pixels arrived", out_next, out_stop));
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
     end
-    if (pix_out_valid) begin
-      fail("an output pixel is left over");
+
+    foreach (tests[t]) begin
+      start_test(tests[t]);
+      case (test_name)
+        "workload": run_workload();
+        "stalls": run_stalls();
+        "classes": run_classes();
+        "edges": run_edges();
+        "framing": run_framing();
+        "registers": run_registers();
+        "resets": run_resets();
+        "regions", "estimator": run_images();
+        "backtoback", "commitwrites": run_commit_strips();
+        "flatdots": run_flat_dots();
+        "turnaround": run_turnaround();
+        "resetack": run_resetack();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      wait_cycles(20);
+      if (out_next != out_stop) begin
+        fail($sformatf("%0d of %0d output pixels arrived", out_next, out_stop));
+      end
+      if (pix_out_valid) begin
+        fail("an output pixel is left over");
+      end
+      $display("test %s done, %0d errors so far", test_name, error_count);
     end
     finish_run();
   end
