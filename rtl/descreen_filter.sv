@@ -80,6 +80,7 @@ module descreen_filter
   logic [15:0] fold_row;
   logic [9:0] fold_col;
   label_t fold_label;
+  kernel_t fold_kernel;
   logic [7:0] fold_c0;
   logic [9:0] fold_c1;
   logic [9:0] fold_c2;
@@ -97,6 +98,13 @@ module descreen_filter
   logic right_inside;
   logic [7:0] chroma_left [3];
   logic [7:0] chroma_right [3];
+  kernel_t [7:0] kernels;
+  label_t window_label;
+
+  // The kernels are copied out of cfg first, because Icarus cannot index a packed array member of a struct
+  // with a variable.
+  assign kernels = cfg.kernel;
+  assign window_label = slot_value[window_slot];
 
   // The sum is the 3x3 binomial blur times 16 plus rounding, minus 16 Y(0, 0). Bits 12:4 are then exactly
   // blur - Y(0, 0), which is -diff, because the subtracted term is a multiple of 16. This saves a second
@@ -126,7 +134,8 @@ module descreen_filter
   always_ff @(posedge clk_advance) begin
     fold_row <= filter_row;
     fold_col <= filter_col;
-    fold_label <= slot_value[window_slot];
+    fold_label <= window_label;
+    fold_kernel <= kernels[window_label[2:0]];
 
     fold_c0 <= luma[2][2];
     fold_c1 <= luma[1][2] + luma[3][2] + luma[2][1] + luma[2][3];
@@ -158,14 +167,8 @@ module descreen_filter
   logic signed [16:0] product_sharpen;
   logic [7:0] product_chroma_lowpass;
 
-  kernel_t [7:0] kernels;
-  kernel_t kernel;
   logic [11:0] chroma_sum;
 
-  // The kernels are copied out of cfg first, because Icarus cannot index a packed array member of a struct
-  // with a variable.
-  assign kernels = cfg.kernel;
-  assign kernel = kernels[fold_label[2:0]];
   assign chroma_sum = fold_chroma_left + {fold_chroma_middle, 1'b0} + fold_chroma_right + 12'd8;
 
   always_ff @(posedge clk_advance or negedge rst_n) begin
@@ -183,12 +186,12 @@ module descreen_filter
     product_luma <= fold_c0;
     product_chroma <= fold_chroma;
 
-    product_c0 <= kernel.c0 * fold_c0;
-    product_c1 <= kernel.c1 * fold_c1;
-    product_c2 <= kernel.c2 * fold_c2;
-    product_c3 <= kernel.c3 * fold_c3;
-    product_c4 <= kernel.c4 * fold_c4;
-    product_c5 <= kernel.c5 * fold_c5;
+    product_c0 <= fold_kernel.c0 * fold_c0;
+    product_c1 <= fold_kernel.c1 * fold_c1;
+    product_c2 <= fold_kernel.c2 * fold_c2;
+    product_c3 <= fold_kernel.c3 * fold_c3;
+    product_c4 <= fold_kernel.c4 * fold_c4;
+    product_c5 <= fold_kernel.c5 * fold_c5;
     product_sharpen <= $signed({1'b0, cfg.gain}) * fold_blur_offset;
 
     product_chroma_lowpass <= chroma_sum[11:4];
