@@ -93,6 +93,42 @@ scan-placed:
 scan-placed-fault:
 	$(MAKE) --no-print-directory scan-check-fault SCAN_DB=$(FLOW_RESULTS)/3_place.odb
 
+# clock insertion delay and skew at every corner, and the same script failing on the placed database
+CLOCK_DB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+.PHONY: clock-report clock-report-fault
+clock-report:
+	mkdir -p build/clock
+	@failed=0; for corner in slow typ fast; do \
+		CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+			openroad -no_splash -threads 4 -exit scripts/clock_report.tcl > build/clock/$$corner.log 2>&1 || failed=1; \
+		grep -v "^\[" build/clock/$$corner.log; \
+	done; test $$failed -eq 0
+
+clock-report-fault:
+	mkdir -p build/clock
+	! CLOCK_DB=$(FLOW_RESULTS)/3_place.odb CLOCK_SPEF= CLOCK_CORNER=slow \
+		openroad -no_splash -threads 4 -exit scripts/clock_report.tcl > build/clock/fault.log 2>&1
+	grep -q "^CLOCK FAIL" build/clock/fault.log
+
+# hand-off views of the routed block: one session a corner for the timing views
+VIEWS := build/views
+.PHONY: views views-slow views-typ views-fast
+views-slow views-typ views-fast:
+	mkdir -p $(VIEWS)
+	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_CORNER=$(subst views-,,$@) VIEW_DIR=$(VIEWS) \
+		openroad -no_splash -threads 4 -exit scripts/write_views.tcl > $(VIEWS)/$@.log 2>&1
+	test -s $(VIEWS)/potoroo_seg_$(subst views-,,$@).lib
+
+views: views-slow views-typ views-fast
+	$(PYTHON) scripts/abstract_lshape.py $(VIEWS)/potoroo_seg.full.lef --geometry $(FLOW_WORK)/floorplan/geometry.tcl \
+		--out $(VIEWS)/potoroo_seg.lef
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/potoroo_seg.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/potoroo_seg.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/potoroo_seg.spef
+	cp $(FLOW_RESULTS)/pixel_output_pins.txt $(VIEWS)/
+	ls -l $(VIEWS)
+
 # everything from a clean checkout to GDS, then the sign-off command and our own scripts, each run whatever the others give
 .PHONY: signoff
 signoff: final

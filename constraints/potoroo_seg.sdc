@@ -34,7 +34,9 @@ if {[info exists test_value]} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+if {![info exists no_port_drivers]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the registers' mean clock arrival once the tree is built

@@ -1,12 +1,13 @@
 # Physical design of potoroo_seg with OpenROAD-flow-scripts, into build/flow
 FLOW_WORK = $(CURDIR)/build/flow
+FLOW_THREADS ?= 8
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/potoroo_seg/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/potoroo_seg/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) FLOORPLAN_DIR=$(FLOW_WORK)/floorplan NUM_CORES=4
-OPENROAD = openroad -no_splash -threads 4 -exit
+	WORK_HOME=$(FLOW_WORK) FLOORPLAN_DIR=$(FLOW_WORK)/floorplan NUM_CORES=$(FLOW_THREADS)
+OPENROAD = openroad -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place cts route final check-floorplan check-rules
+.PHONY: synth floorplan place cts grt route final check-floorplan check-rules
 
 synth:
 	$(ORFS) synth
@@ -24,7 +25,10 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-route: cts
+grt: cts
+	$(ORFS) grt
+
+route: grt
 	$(ORFS) route
 
 final: route
