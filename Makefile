@@ -27,7 +27,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # constraints and taps on the placed database
 early: place
@@ -111,6 +111,11 @@ clock-report-fault:
 		openroad -no_splash -threads 4 -exit scripts/clock_report.tcl > build/clock/fault.log 2>&1
 	grep -q "^CLOCK FAIL" build/clock/fault.log
 
+# utilisation over the L-shaped core of the final database
+.PHONY: utilisation
+utilisation:
+	$(OPENROAD) -db $(FLOW_RESULTS)/6_final.odb scripts/utilisation.tcl
+
 # hand-off views of the routed block: one session a corner for the timing views
 VIEWS := build/views
 .PHONY: views views-slow views-typ views-fast
@@ -134,7 +139,7 @@ views: views-slow views-typ views-fast
 signoff: final
 	@failed=0; \
 	signoff run $(CONFIG) -j 8 || failed=1; \
-	for step in scan-check check-rules xcheck xcheck-fault; do \
+	for step in scan-check check-rules xcheck xcheck-fault clock-report clock-report-fault utilisation views; do \
 		$(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \
 	test $$failed -eq 0

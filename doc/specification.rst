@@ -441,3 +441,11 @@ The estimator's histograms grow with N, so N sets the block's size. It was plann
 The first synthesis at 16 gave 34,410 logic cells against the planned 31,000, and 12 came nearest, at 32,097 (runs/synthesis-count.rst).
 At 12 every candidate is below the vertical limit of 15 pixels, so V = N+1 and both directions cover the same range.
 The RTL and the model stay parameterised, and the model's self-test checks the 15- and 17-pixel screens at 16 candidates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e1dfdf4, the first that passed the bench with the second review's cases and went through the full flow.
+From then on an RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names the reason.
+Coverage is measured in CI from the freeze: at e1dfdf4 the bench covers 99.6% of lines and 99.2% of branches.
+The lines it misses are the default branch of the input state machine, which no legal state reaches, the distance-four step of the regularizer's prefix over the eight rows of a column, which no case of the bench exercises, and the test-mode bypass of the reset synchronisers, which the functional bench never selects.
