@@ -68,7 +68,7 @@ No requirement was eased.
      - Each 100 um channel offers about 416 tracks and would carry 256 read bits, the write word, the input pixel and about 700 pin escapes.
      - medium
      - Each bank reads in a fixed phase and writes two cycles later, and the four banks of a channel share one 64-bit read bus selected after the capture flops.
-     - global-route overflow of the first placed run: 2,414, over the banks rather than in the channels, and still open (runs/first-global-route.rst, runs/channel-experiments.rst)
+     - global route of the flow: 2,414 overflows over the banks at the first placement, and none at 6d680b5 with the anchored read path, the per-channel controls and the route's own adjustments (runs/first-global-route.rst, runs/line-store-routing.rst, runs/first-routed-block.rst)
    * - P1
      - Rows below the strip were to be read through the clamp from rows already read. From drain line H+2 on all three front rows are row H-1, whose bank also serves a filter read in that line, so the bank would need two reads in a word period.
      - high

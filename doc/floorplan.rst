@@ -107,6 +107,31 @@ regularizer, next to the notch. Both have their pins down, towards the logic the
 ``flow/macros.tcl`` finds the SRAMs by master and takes the instances of each in name order, so the
 slots follow the bank numbers without naming an instance.
 
+Anchored registers
+------------------
+
+Over the banks no vertical layer is free, so a net with pins in both channel rows, or in a channel and north of the line store, must go round through the west passage, the column gap or the line store's east end.
+Left to itself the placer puts the crossbar and parts of the read path where both channel rows are nearest, and their nets cross the banks.
+``flow/anchors.tcl`` therefore places a few register groups before global placement, each at the nearest free site to its target, with a site of padding on each side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Target
+   * - capture registers (8 x 64)
+     - the bank's output pin of the same bit, in the four rows in front of the bank
+   * - bank addresses (8 x 9)
+     - the bank's address pin of the same bit
+   * - write words (2 x 64)
+     - the channel's east end, 60 um inside it
+   * - crossbar outputs (front and filter pixels)
+     - 60 um east of the banks, midway between the two channel rows
+
+The placer then fills in the lanes, the phase delays and the windows between these ends, and ``flow/place_post.tcl`` frees the anchors after detailed placement, so that later legalisation can move them.
+The RTL helps in the same way: each channel row has its own copy of the position pipeline's first two stages and of its bank controls (:doc:`microarchitecture`).
+The effect on global routing is recorded in ``runs/line-store-routing.rst``.
+
 Pins
 ----
 
@@ -334,9 +359,15 @@ Each target makes the stages before it.
    * - ``cts``
      - clock tree, SRAM taps, timing repair
      - ``4_cts.odb``
+   * - ``grt``
+     - global routing at the adjustments of ``flow/global_route_pre.tcl``, repair, antenna repair
+     - ``5_1_grt.odb``
    * - ``route``
-     - global and detailed routing
+     - detailed routing, antenna repair, fill cells
      - ``5_route.odb``
+   * - ``eco``
+     - ``flow/eco.tcl`` on the routed database with the sign-off command's parasitics, in two steps (below)
+     - ``5_4_eco.odb``, which replaces ``5_route.odb``
    * - ``final``
      - fill, extraction and reports
      - ``6_final.odb``, ``6_final.gds``
@@ -348,6 +379,12 @@ Each target makes the stages before it.
      -
 
 The stages run again when one of our own scripts changes.
+
+The ECO stage repairs what only the routed parasitics show.
+Its first step gives a leaf clock buffer that stands far from its registers a buffer of the same size at their centre, splits clock buffers with more than eight sinks,
+and puts a strong buffer after each weak driver whose net the command's extraction shows over the slew or capacitance limit.
+Its second step, after a new extraction, patches the TopMetal1 strap ends over the rail stacks and repairs slew, setup and hold.
+Each step keeps the routed cells in place, except those short of their padding, legalises the new ones and routes only the nets that changed.
 
 Results
 -------

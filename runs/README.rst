@@ -76,3 +76,23 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      -
      -
      - channel-experiments.rst
+   * - anchors and channel copies
+     - 4987a36 with the anchors
+     - global route, five iterations
+     - -0.30 (placement parasitics, after the tree)
+     - -7.7
+     - -0.02
+     - 1,328
+     -
+     - 52%
+     - line-store-routing.rst
+   * - make signoff, clean checkout
+     - 6d680b5
+     - GDS, sign-off and own scripts
+     - -3.81
+     - -23.7
+     - -0.148
+     - 0
+     - 56
+     - 55.6%
+     - first-routed-block.rst

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Cut the notch out of every obstruction of the block's abstract, so that it shows the L-shape."""
+"""Cut the notch out of every obstruction of the block's abstract, so that it shows the L-shape, and open
+the chip's layers: the reserved Metal5 tracks and the whole of TopMetal2."""
 
 import argparse
+import math
 import re
 import sys
 
@@ -25,6 +27,21 @@ def subtract(rect, hole):
     return pieces
 
 
+def between_tracks(rect, pitch):
+    """A Metal5 obstruction split into strips that keep clear of every reserved track."""
+    x0, y0, x1, y1 = rect
+    clearance = 0.10 + 0.24
+    strips = []
+    track = math.floor(y0 / pitch)
+    while track * pitch < y1:
+        low = max(y0, track * pitch + clearance)
+        high = min(y1, (track + 1) * pitch - clearance)
+        if high > low:
+            strips.append((x0, round(low, 3), x1, round(high, 3)))
+        track += 1
+    return strips
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
@@ -32,13 +49,19 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    match = re.search(r"^set notch \{([\d. ]+)\}", open(args.geometry).read(), re.M)
+    geometry = open(args.geometry).read()
+    match = re.search(r"^set notch \{([\d. ]+)\}", geometry, re.M)
     if not match:
         sys.exit("no notch in " + args.geometry)
     notch = tuple(float(v) for v in match.group(1).split())
+    match = re.search(r"^set metal5_reserved_pitch ([\d.]+)", geometry, re.M)
+    if not match:
+        sys.exit("no reserved Metal5 pitch in " + args.geometry)
+    reserved_pitch = float(match.group(1))
 
     rect_line = re.compile(r"^(\s*)RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s*;\s*$")
     in_obs = False
+    layer = None
     cut = 0
     lines = []
     for line in open(args.lef):
@@ -47,12 +70,20 @@ def main():
             in_obs = True
         elif in_obs and words[:1] == ["END"] and len(words) == 1:
             in_obs = False
+        if in_obs and words[:1] == ["LAYER"]:
+            layer = words[1]
+            if layer == "TopMetal2":
+                continue
         match = rect_line.match(line)
         if in_obs and match:
+            if layer == "TopMetal2":
+                continue
             rect = tuple(float(v) for v in match.groups()[1:])
             pieces = subtract(rect, notch)
             if pieces != [rect]:
                 cut += 1
+            if layer == "Metal5":
+                pieces = [strip for piece in pieces for strip in between_tracks(piece, reserved_pitch)]
             for piece in pieces:
                 lines.append("%sRECT %.3f %.3f %.3f %.3f ;\n" % ((match.group(1),) + piece))
             continue

@@ -7,21 +7,12 @@
 source /opt/signoff/sdc.tcl
 
 set corner $::env(CLOCK_CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_lib [dict get {
-    slow sg13g2_stdcell_slow_1p08V_125C
-    typ  sg13g2_stdcell_typ_1p20V_25C
-    fast sg13g2_stdcell_fast_1p32V_m40C
-} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+source [file join [file dirname [info script]] corners.tcl]
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # Design and views
 read_db $::env(CLOCK_DB)
-read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
-foreach sram $srams {
-    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
-}
+read_corner_libraries $corner
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../constraints/potoroo_seg.func.sdc
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {

@@ -4,19 +4,10 @@
 # loaded the fast view would take the slow clock-to-output, so each corner runs alone. The views
 # SDC leaves out the port driving cells, which the timing model would count into every arc.
 set corner $::env(VIEW_CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_lib [dict get {
-    slow sg13g2_stdcell_slow_1p08V_125C
-    typ  sg13g2_stdcell_typ_1p20V_25C
-    fast sg13g2_stdcell_fast_1p32V_m40C
-} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+source [file join [file dirname [info script]] corners.tcl]
 
 read_db $::env(VIEW_DB)
-read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
-foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
-}
+read_corner_libraries $corner
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../constraints/potoroo_seg.views.sdc
 read_spef $::env(VIEW_SPEF)

@@ -87,8 +87,8 @@ reason = "request and acknowledge levels of the four-phase register handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_bridge.reset_pending", "u_register_bridge.u_reset_pending_sync.stage2_q"]
-reason = "pixel-domain reset flag of the register bridge and the register side's synchronised copy of it, handed back to the pixel side"
+from = ["u_register_bridge.reset_pending", "u_register_bridge.u_reset_pending_sync.q"]
+reason = "pixel-domain reset flag of the register bridge, and the register side's synchronised copy of it, which goes straight back to the pixel side through a second synchroniser"
 
 [[crossing]]
 scheme = "qualified"

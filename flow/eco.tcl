@@ -1,0 +1,359 @@
+# Timing and electrical ECO on the routed block
+#
+# Environment: ECO_STEP (drivers or repair), ECO_IN, ECO_OUT, ECO_SPEF_DIR, POTOROO_SDC, PLATFORM_DIR,
+# FILL_CELLS.
+# The first routed block missed on a few long nets that detailed routing made longer than the
+# global route had estimated (slew, capacitance and setup), on hold at the fast corner, on two
+# clock buffers that drive 16 sinks against the kit's fanout limit of 8, and on clock slew. We
+# repair them with the parasitics that the sign-off command extracts from the routed database at
+# each corner, legalise the new cells, and route only the nets that changed. The first step
+# changes the structure (clock buffers and drivers of long nets), and the second repairs slew,
+# setup and hold on parasitics extracted again after the first, because a net whose routing has
+# changed keeps its old extracted parasitics until it is routed again.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+read_db $::env(ECO_IN)
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach sram $srams {
+    read_liberty -corner slow $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(POTOROO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Routing settings of the flow
+source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] global_route_pre.tcl]
+
+# Parasitics of the routed block
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+puts "Before the ECO:"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+remove_fillers
+global_route -start_incremental
+set block [ord::get_db_block]
+
+# Cells as routed, so that only new and resized cells move in legalisation
+set routed_master [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_master $inst [$inst getMaster]
+}
+
+proc sink_centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+# Driver and sinks of a clock net, antenna diodes left out
+proc clock_ends {net} {
+    lassign [clock_ends $net] driver sinks
+    list $driver $sinks
+}
+
+if {$::env(ECO_STEP) eq "drivers"} {
+# Leaf buffers far from their sinks
+# The tree builder placed some buffers of gated trees at branch points in a channel, with all
+# their sinks north of the banks, so that the net runs round the banks and its sinks see up to
+# 0.4 ns of slew at the typical corner. Such a net gets a buffer of the same size at the centre of
+# its sinks, which then drives them over a short net.
+set relocated 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    lassign [clock_ends $net] driver sinks
+    if {$driver eq "" || ![llength $sinks] || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set leaf 1
+    foreach iterm $sinks {
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+            set leaf 0
+        }
+    }
+    if {!$leaf} {
+        continue
+    }
+    lassign [sink_centre $sinks] x y
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 250000} {
+        continue
+    }
+    set relay [odb::dbInst_create $block [[$driver getInst] getMaster] "eco_clock_relay_$relocated"]
+    set relay_net [odb::dbNet_create $block "eco_clock_relay_net_$relocated"]
+    $net setNonDefaultRule NULL
+    [$relay findITerm A] connect $net
+    [$relay findITerm X] connect $relay_net
+    $relay setLocation $x $y
+    $relay setPlacementStatus PLACED
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $relay_net
+    }
+    utl::info FLW 865 "[$net getName]: [llength $sinks] sinks [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000}] um away moved to [$relay getName]."
+    incr relocated
+}
+
+# Clock buffers over the fanout limit get a twin that takes half their sinks
+set buffer_index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    lassign [clock_ends $net] driver sinks
+    if {$driver eq "" || [llength $sinks] <= 8} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        utl::warn FLW 861 "[$net getName] drives [llength $sinks] sinks from [$master getName], which is no buffer."
+        continue
+    }
+    set input_net [[$buffer findITerm A] getNet]
+    set moved [lrange [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $sinks] [expr {[llength $sinks] / 2}] end]
+    set twin [odb::dbInst_create $block $master "eco_clock_split_$buffer_index"]
+    # The new leaf net stays a signal net for the router, which stopped on it as a clock net
+    # (GRT-0183), and the split net loses the tree's non-default rule for the same reason.
+    set twin_net [odb::dbNet_create $block "eco_clock_split_net_$buffer_index"]
+    $net setNonDefaultRule NULL
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm X] connect $twin_net
+    lassign [sink_centre $moved] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    utl::info FLW 862 "[$net getName]: [llength $sinks] sinks shared with [$twin getName]."
+    incr buffer_index
+}
+
+# Clock nets whose sinks see too slow an edge get a stronger driver
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        set size [lindex [regexp -inline {^sg13g2_buf_(\d+)$} [$master getName]] 1]
+        if {$size eq "" || $size >= 8} {
+            continue
+        }
+        set worst 0.0
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal]} {
+                set pin [get_pins -quiet "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+                if {[llength $pin]} {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+        }
+        if {$worst > 0.22} {
+            set stronger [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+            if {$stronger ne "NULL"} {
+                [$iterm getInst] swapMaster $stronger
+                utl::info FLW 863 "[[$iterm getInst] getName] to [$stronger getName], sink slew [format %.3f $worst] ns."
+            }
+        }
+    }
+}
+
+# Weak drivers of long nets
+# Some crossbar and lane nets leave a channel and run round the banks' east end, and their
+# drivers, as weak as an a22oi_1, see up to 0.6 pF. repair_design estimates such a net along its
+# Steiner tree, which does not see the detour, and its own buffering of them failed (RSZ-0075).
+# Each driver that the routed parasitics show over the slew or capacitance limit therefore gets a
+# strong buffer at its output, which then drives the whole net.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set weak_nets [dict create]
+foreach line [split $violations "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    # Reports give names with plain brackets, the database keeps them escaped
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    dict set weak_nets [[$iterm getNet] getName] 1
+}
+set buffered 0
+foreach net_name [dict keys $weak_nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]
+        || [llength [$net getITerms]] > 9} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [string map {\\ {}} $net_name]] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_drive_$buffered
+    incr buffered
+}
+utl::info FLW 864 "$buffered weak drivers of long nets buffered."
+}
+
+if {$::env(ECO_STEP) eq "repair"} {
+# Slew, capacitance and fanout of signal nets, then setup and hold
+repair_design -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
+}
+
+if {$::env(ECO_STEP) eq "repair"} {
+# Strap ends
+# The rail stacks of the first and last rows land on TopMetal1 up to 1.2 um beyond a strap's end,
+# or just past it, which leaves a piece of TopMetal1 narrower than the layer's minimum width (TM1.a)
+# or a gap under its minimum space (TM1.b) in the GDS. Each strap gets a patch of its own width
+# that reaches over the landing.
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+set patches 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    set landings {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {$via ne "NULL" && [$via getTopLayer] eq $topmetal1} {
+                    lappend landings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            } elseif {[$box getTechLayer] eq $topmetal1} {
+                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set patch_wire [odb::dbSWire_create $net ROUTED]
+    foreach landing $landings {
+        lassign $landing x0 y0 x1 y1
+        set covered 0
+        set beside ""
+        foreach strap $straps {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$x0 >= $sx0 && $x1 <= $sx1 && $y0 >= $sy0 && $y1 <= $sy1} {
+                set covered 1
+            } elseif {$x0 >= $sx0 && $x1 <= $sx1 && $y1 > $sy0 - 1640 && $y0 < $sy1 + 1640} {
+                set beside $strap
+            }
+        }
+        if {$covered || $beside eq ""} {
+            continue
+        }
+        lassign $beside sx0 sy0 sx1 sy1
+        if {$y0 < $sy0} {
+            odb::dbSBox_create $patch_wire $topmetal1 $sx0 $y0 $sx1 $sy0 STRIPE
+            incr patches
+        }
+        if {$y1 > $sy1} {
+            odb::dbSBox_create $patch_wire $topmetal1 $sx0 $sy1 $sx1 $y1 STRIPE
+            incr patches
+        }
+    }
+}
+utl::info FLW 866 "$patches TopMetal1 strap ends patched over their rail stacks."
+}
+
+# Legalise, then route what changed
+source [file join [file dirname [info script]] padding.tcl]
+
+# Cells that the tree stage legalised without the rule's padding, and their neighbours, move too
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || ![$inst isPlaced]} {
+        continue
+    }
+    set inputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+            incr inputs
+        }
+    }
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [expr {$inputs >= 4}] $inst]
+}
+set loosen [dict create]
+dict for {y cells} $by_row {
+    set cells [lsort -integer -index 0 $cells]
+    for {set index 1} {$index < [llength $cells]} {incr index} {
+        lassign [lindex $cells $index-1] left_x0 left_x1 left_padded left_inst
+        lassign [lindex $cells $index] x0 x1 padded inst
+        if {($padded || $left_padded) && $x0 - $left_x1 < $site_width} {
+            dict set loosen $inst 1
+            dict set loosen $left_inst 1
+        }
+    }
+}
+utl::info FLW 868 "[dict size $loosen] cells short of their padding move in legalisation."
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $routed_master $inst] && [dict get $routed_master $inst] eq [$inst getMaster]
+        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $loosen $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+# Padding is held by the rule script, which counts fill as free space, so only this check of the
+# legalised cells, before fill, is reported here.
+if {[catch {check_placement -verbose} message]} {
+    utl::warn FLW 867 "check_placement after the ECO: $message"
+}
+global_route -end_incremental
+set route_args {-droute_end_iter 64 -verbose 1}
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+puts "After the ECO, with estimates on the changed nets:"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(ECO_OUT)
