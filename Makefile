@@ -116,7 +116,7 @@ clock-report-fault:
 utilisation:
 	$(OPENROAD) -db $(FLOW_RESULTS)/6_final.odb scripts/utilisation.tcl
 
-# hand-off views of the routed block: one session a corner for the timing views
+# hand-off views of the routed block: one OpenROAD run a corner for the timing views
 VIEWS := build/views
 .PHONY: views views-slow views-typ views-fast
 views-slow views-typ views-fast:

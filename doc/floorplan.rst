@@ -389,56 +389,42 @@ Each step keeps the routed cells in place, except those short of their padding, 
 Results
 -------
 
-These are the figures of the first run of the complete RTL through placement and the clock tree,
-at the slow corner with parasitics estimated from placement. They are estimates until the block is
-routed and extracted.
+These are the figures of the first routed block, built by ``make signoff`` from a clean checkout at 6d680b5 (runs/first-routed-block.rst), and of the ECO on the same block (runs/eco-block.rst).
+Slack is at the slow corner for setup and the fast corner for hold, from the sign-off command's extraction.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Figure
-     - Value
-   * - synthesis
-     - cells without buffers and ties, flops
-     - 32,100, 9,605
-   * - placement
-     - utilisation over the L-shaped core, at the start and placed
-     - 52.1%, 52.0%
-   * - global placement
-     - final overflow, weighted routing congestion
-     - 0.099, 1.098
-   * - placement, ideal clocks, before repair
-     - worst setup slack, total
-     - -8.66 ns, -843 ns
-   * - clock tree and repair
-     - worst setup slack, total (functional mode)
-     - -0.22 ns, -0.38 ns
-   * - clock tree and repair
-     - worst hold slack (both modes, fast corner)
-     - -0.40 ns, at one scan input
-   * - clock tree
-     - SRAM clock pins ahead of the registers
-     - 0.69 to 0.80 ns
-   * - scan
-     - chain lengths
-     - 8 of 1,190 or 1,191, and 82
-   * - rules on the globally routed database
-     - clock layers (1,056 nets), padding, reserved tracks
-     - 0, 0, 0 violations
-   * - floorplan targets on the placed database
-     - ``check-floorplan``
-     - all pass
+   * - Figure
+     - Clean run
+     - After the ECO
+   * - utilisation over the L-shaped core, at the start and routed
+     - 51.9%, 55.6%
+     -
+   * - global-route overflow, detailed-route violations, antenna violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - setup WNS, failing endpoints (func)
+     - -3.81 ns, 45
+     - -1.11 ns, 17
+   * - hold WNS, failing endpoints
+     - -0.148 ns, 35
+     - -0.105 ns, 5
+   * - ``clk_pix`` insertion delay and skew (slow corner, our clock report)
+     - 3.08 ns, 1.50 ns
+     - 3.08 ns, 1.80 ns
+   * - SRAM clock pins ahead of the registers (slow corner)
+     - 0.42 to 0.83 ns
+     - 0.42 to 0.82 ns
+   * - DRC violations (the kit's deck)
+     - 56
+     - 0
+   * - static IR drop
+     - 0.83%
+     -
+   * - manufacturability rules: clock layers, padding, reserved tracks
+     - 330, 15, 0
+     - 390, 6, 0
 
-Before the repair, the worst paths run from the pipeline's ``advance`` register, which fans out
-to every clock gate of the block, through buffers that placement inserted for slew alone. The
-repair after the clock tree brings them to within a quarter of a nanosecond.
-
-Global routing of the clock-tree database (five congestion iterations) ends with 2,569 overflows,
-2,102 of them on vertical edges over the line-store banks, where no vertical layer is free. They
-come from 63 nets that join the two channel rows straight across the banks: read buses, the write
-word, the window taps and clock-tree nets of the line store. The placer puts the window and
-crossbar logic between the two channel rows, where it is closest to both, and the router prefers
-the overflow to a detour through the west passage or the column gap. The full global routing of
-the flow did not finish within 50 minutes. Placing that logic east of the line store, where both
-channels end, is the next step for routing.
+The global route converged once the read path's ends were anchored, each channel row had its own control, and the route ran at the adjustments of ``flow/global_route_pre.tcl``.
+The clock layers rule fails because detailed routing connects the trunks to their buffers' pins through Metal2 and Metal3 for more than 1 um, and the SRAM leads came out shorter than the 0.75 ns set at placement.

@@ -67,6 +67,8 @@ Our own scripts on the same database:
    one Metal5 track in four left for the chip               1109 tracks                 0
    XCHECK PASS (and XCHECK FAIL on the bad input)
    clk_pix  slow  9616 sinks  mean 3.084 ns  skew 1.500 ns;  clk_reg  slow  81 sinks  mean 0.683 ns  skew 0.029 ns
+   clk_pix  typ   9616 sinks  mean 2.040 ns  skew 1.190 ns;  clk_reg  typ   81 sinks  mean 0.446 ns  skew 0.024 ns
+   clk_pix  fast  9616 sinks  mean 1.463 ns  skew 0.998 ns;  clk_reg  fast  81 sinks  mean 0.314 ns  skew 0.020 ns
    line-store SRAM clock pins lead the registers by 0.42 to 0.59 ns at the slow corner (the maps 0.81 to 0.83)
    utilisation over the L-shaped core 55.6% (52.7% counted as at the start)
 

@@ -1,4 +1,4 @@
-# Hand-off views of the routed block, one corner a session
+# Hand-off views of the routed block, one corner an OpenROAD run
 #
 # Environment: VIEW_DB, VIEW_SPEF, VIEW_CORNER (slow, typ or fast), VIEW_DIR. With several corners
 # loaded the fast view would take the slow clock-to-output, so each corner runs alone. The views
