@@ -96,3 +96,13 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 56
      - 55.6%
      - first-routed-block.rst
+   * - ECO on the routed block
+     - df67073 (first step with an earlier pin lookup)
+     - GDS, sign-off and own scripts
+     - -1.11
+     - -9.6
+     - -0.105
+     - 0
+     - 0
+     - 55.7%
+     - eco-block.rst
