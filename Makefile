@@ -149,7 +149,7 @@ signoff: final
 	@failed=0; \
 	$(MAKE) --no-print-directory views || { failed=1; echo "=== views FAILED"; }; \
 	signoff run $(CONFIG) -j 8 || failed=1; \
-	for step in scan-check check-rules xcheck xcheck-fault clock-report clock-report-fault utilisation views-check views-check-fault; do \
+	for step in scan-check check-rules check-rules-stages check-rules-fault xcheck xcheck-fault clock-report clock-report-fault utilisation views-check views-check-fault; do \
 		$(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \
 	test $$failed -eq 0

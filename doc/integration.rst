@@ -565,6 +565,15 @@ It prints one line for each violation, the padding lines only for the first 20, 
 with one line for each rule, and last ``MANUFACTURABILITY PASS`` or ``MANUFACTURABILITY FAIL``.
 It exits with 1 on any violation and on a rule that it could not check, which it reports as
 ``NOT_CHECKED`` (the clock rule on a database without routes or guides).
+``RULES`` selects rules by key (``clock``, ``padding``, ``tracks``; all three when it is unset).
+A rule that is left out prints ``not selected`` in the checked column and does not count towards
+the verdict. ``make check-rules-stages`` uses it after each stage of the flow that legalises cells:
+padding and reserved tracks after placement, the tree and global route, and all three rules after
+detailed route, the ECO and the final stage, with one log for each in ``build/flow/logs-own``.
+``make check-rules-fault`` plants one violation of each rule in memory on the final database
+(``scripts/manufacturing_rules_faults.tcl``: the clock root net rerouted as 20 um of Metal3, one
+scan flop moved against its left neighbour, one reserved track's blockage removed) and passes only
+when the script fails with a count on every rule. ``make signoff`` runs all three targets.
 On the ECO run's database it took about two minutes and ended as follows:
 
 .. code-block:: text

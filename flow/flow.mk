@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(FLOW_WORK) FLOORPLAN_DIR=$(FLOW_WORK)/floorplan NUM_CORES=$(FLOW_THREADS)
 OPENROAD = openroad -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place cts grt route eco final check-floorplan check-rules
+.PHONY: synth floorplan place cts grt route eco final check-floorplan check-rules check-rules-stages check-rules-fault
 
 synth:
 	$(ORFS) synth
@@ -62,3 +62,31 @@ check-floorplan: place
 
 check-rules:
 	$(OPENROAD) -db $(FLOW_RESULTS)/6_final.odb scripts/manufacturing_rules.tcl
+
+# The rules after every stage that legalises, each run whatever the others give. Before detailed
+# routing the clock-layer rule has no routes to read and is left out by RULES.
+RULE_STAGES := 3_place:padding+tracks 4_cts:padding+tracks 5_1_grt:padding+tracks \
+	5_2_route:clock+padding+tracks 5_4_eco:clock+padding+tracks 6_final:clock+padding+tracks
+check-rules-stages:
+	mkdir -p $(FLOW_WORK)/logs-own
+	@failed=0; for stage in $(RULE_STAGES); do \
+		rules="$${stage#*:}"; stage=$${stage%%:*}; \
+		echo "=== rules after $$stage: $${rules//+/ }"; \
+		RULES="$${rules//+/ }" $(OPENROAD) -db $(FLOW_RESULTS)/$$stage.odb scripts/manufacturing_rules.tcl \
+			> $(FLOW_WORK)/logs-own/rules_$$stage.log 2>&1 || failed=1; \
+		sed -n '/^rule  /,$$p' $(FLOW_WORK)/logs-own/rules_$$stage.log; \
+		grep -q "^MANUFACTURABILITY" $(FLOW_WORK)/logs-own/rules_$$stage.log || { failed=1; tail -5 $(FLOW_WORK)/logs-own/rules_$$stage.log; }; \
+	done; test $$failed -eq 0
+
+# The rule script on one planted fault of each rule (scripts/manufacturing_rules_faults.tcl):
+# it must fail, and count at least one violation on every rule.
+RULES_FAULT_LOG = $(FLOW_WORK)/logs-own/rules_fault.log
+check-rules-fault:
+	mkdir -p $(FLOW_WORK)/logs-own
+	! DATABASE=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) scripts/manufacturing_rules_faults.tcl > $(RULES_FAULT_LOG) 2>&1
+	grep "^FAULT" $(RULES_FAULT_LOG)
+	sed -n '/^rule  /,$$p' $(RULES_FAULT_LOG)
+	grep -q "^MANUFACTURABILITY FAIL" $(RULES_FAULT_LOG)
+	for rule in "clock nets above" "one site of padding" "one Metal5 track"; do \
+		grep "^$$rule" $(RULES_FAULT_LOG) | awk '{ exit !($$NF ~ /^[0-9]+$$/ && $$NF > 0) }' || { echo "no count for: $$rule"; exit 1; }; \
+	done

@@ -1,5 +1,15 @@
 # Manufacturability rules of the yield review, counted on one database
 # openroad -no_splash -exit -db DATABASE.odb scripts/manufacturing_rules.tcl (exit 1 on a violation or an unchecked rule)
+#
+# RULES may select rules by key (clock, padding, tracks; all three unless set), for a database
+# that is not yet routed. A rule left out is printed as not selected and does not count.
+set selected [expr {[info exists ::env(RULES)] ? $::env(RULES) : "clock padding tracks"}]
+foreach key $selected {
+    if {$key ni {clock padding tracks}} {
+        puts "RULES names an unknown rule: $key"
+        exit 1
+    }
+}
 
 if {[ord::get_db_block] eq "NULL"} {
     read_db $::env(DATABASE)
@@ -13,9 +23,9 @@ foreach lib [glob $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow
 }
 
 set results {}
-proc report_rule {name checked violations} {
+proc report_rule {key name checked violations} {
     upvar results results
-    lappend results [list $name $checked $violations]
+    lappend results [list $key $name $checked $violations]
 }
 
 proc lib_pin {iterm} {
@@ -180,10 +190,10 @@ dict for {name net} $tree_nets {
     }
 }
 if {[dict size $tree_nets] && $routed == 0} {
-    report_rule "clock nets above the leaf level on Metal4 and Metal5" \
+    report_rule clock "clock nets above the leaf level on Metal4 and Metal5" \
         "[dict size $tree_nets] nets, none routed" NOT_CHECKED
 } else {
-    report_rule "clock nets above the leaf level on Metal4 and Metal5" \
+    report_rule clock "clock nets above the leaf level on Metal4 and Metal5" \
         "$routed of [dict size $tree_nets] nets routed" $clock_violations
 }
 
@@ -234,7 +244,7 @@ dict for {y cells} $by_row {
         }
     }
 }
-report_rule "one site of padding beside scan flops and cells of four or more inputs" "$padded cells" $padding_violations
+report_rule padding "one site of padding beside scan flops and cells of four or more inputs" "$padded cells" $padding_violations
 
 # Rule 3: one Metal5 track in four, across the whole outline, left for the chip's own routing
 #
@@ -347,7 +357,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 count_intrusions $pins "pin"
-report_rule "one Metal5 track in four left for the chip" \
+report_rule tracks "one Metal5 track in four left for the chip" \
     "[llength $reserved] tracks, [expr {$shapes + [llength $pins]}] Metal5 shapes" $track_violations
 
 # Summary
@@ -355,7 +365,11 @@ set failed 0
 puts ""
 puts [format "%-72s %-34s %s" rule checked violations]
 foreach result $results {
-    lassign $result name checked violations
+    lassign $result key name checked violations
+    if {$key ni $selected} {
+        puts [format "%-72s %-34s %s" $name "not selected" -]
+        continue
+    }
     puts [format "%-72s %-34s %s" $name $checked $violations]
     if {$violations ne "0"} {
         set failed 1
