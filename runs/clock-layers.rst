@@ -185,3 +185,32 @@ Not run: a detailed route of the whole block with the trunk pass (about 40 minut
 The trunks came into the region's final route with no wire on Metal2 or Metal3, so its six remaining places are pieces that the final route ripped up and routed again there.
 The full block may have more of them.
 The ECO changes above are not written or tried, and neither is ``ENABLE_RESISTANCE_AWARE`` with the repair of the global-route stage.
+
+The trunk pass in the ECO
+-------------------------
+
+We tried the ECO change on the relay run's block, with the drivers step alone (``ECO_STEP=drivers`` of ``flow/eco.tcl`` on its ``5_3_fillcell.odb`` and the parasitics that the relay run extracted for that step, four threads).
+After ``global_route -end_incremental`` the relays' and twins' nets became clock nets, and ``flow/clock_layers.tcl`` routed the 43 trunks left without wires on a copy and copied their wires in.
+The ECO's detailed route then converged as before (0 violations), with 4 antenna nets to repair against 1 without the pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Relay run's block
+     - Rule places
+     - Nets
+   * - detailed route, before the ECO
+     - 295
+     - 152
+   * - drivers step, as committed
+     - 385
+     - 165
+   * - drivers step with the trunk pass
+     - 371
+     - 176
+
+The pass gained 14 places and spread the rest over more nets.
+The copy holds no other net, so the trunks' new wires cross the wires already routed, and the ECO's detailed route rips up most of them and routes them again in the whole range.
+``clknet_5_2_0_u_line_store.clk_advance`` went from 0 places to 18 and ``clknet_leaf_14_clk_pix`` from 0 to 13, both nets that the pass had routed.
+We left the change out of the flow.
+A pass that keeps the other nets' wires as blockages in the copy was not tried.
