@@ -184,7 +184,7 @@ The rule counted 0 on that database, in which the other nets were not yet routed
 Not run: a detailed route of the whole block with the trunk pass (about 40 minutes at eight threads), so the figure after the ECO, the router's violations on the full block and the clock timing with the trunks moved to Metal4 and Metal5 are not known.
 The trunks came into the region's final route with no wire on Metal2 or Metal3, so its six remaining places are pieces that the final route ripped up and routed again there.
 The full block may have more of them.
-The ECO changes above are not written or tried, and neither is ``ENABLE_RESISTANCE_AWARE`` with the repair of the global-route stage.
+The next section tries the trunk pass in the ECO. ``ENABLE_RESISTANCE_AWARE`` with the repair of the global-route stage was not tried.
 
 The trunk pass in the ECO
 -------------------------
