@@ -59,17 +59,17 @@ No requirement was eased.
      - About 5,900 named flops alone take 0.40 mm2 as scan flops with padding, and the planned outline starts at 57% against 52%.
      - high
      - The outline is derived from the first synthesis with the padding counted, starting from 0.75 mm2 of cells.
-     - the utilisation script on the first placed run: 52.1% at the start with the padding counted, on a die of 2981.76 um by 1863.54 um (runs/first-placement.rst)
+     - the floorplan check on the first placement: 52.1% at the start with the padding counted, on a die of 2981.76 um by 1863.54 um (run record "First placement and clock tree")
    * - R10
      - The slow Liberty asks 1.01 ns of hold on SRAM data and 0.92 ns on address, against a flop's 0.27 to 0.40 ns clock-to-output, so about 736 pins miss by 0.6 to 0.7 ns.
      - medium
      - Each SRAM clock pin is tapped about 0.75 ns ahead of its flops, as deliberate skew in the clock script.
-     - SRAM clock pins 0.69 to 0.80 ns early after the tree (runs/first-placement.rst); slow and fast hold on every SRAM pin in the routed sign-off run, which is still to come
+     - SRAM clock pins 0.69 to 0.80 ns early after the tree, an estimate at placement parasitics (run record "First placement and clock tree"); on the routed block 0.64 to 0.90 ns at the slow corner with no setup or hold miss at any corner in the ECO touch-up, and the clock check passed at every corner in the relay run
    * - R11
      - Each 100 um channel offers about 416 tracks and would carry 256 read bits, the write word, the input pixel and about 700 pin escapes.
      - medium
      - Each bank reads in a fixed phase and writes two cycles later, and the four banks of a channel share one 64-bit read bus selected after the capture flops.
-     - global route of the flow: 2,414 overflows over the banks at the first placement, and none at 6d680b5 with the anchored read path, the per-channel controls and the route's own adjustments (runs/first-global-route.rst, runs/line-store-routing.rst, runs/first-routed-block.rst)
+     - global route of the flow: 2,414 overflows over the banks at the first placement, none at 6d680b5 with the anchored read path, the per-channel controls and the route's own adjustments, and none at the first attempt on the second routed block (run records "First global route", "Line-store routing: anchors and channel copies", "First routed block: make signoff from a clean checkout" and "Second routed block: the closure flow and its ECO")
    * - P1
      - Rows below the strip were to be read through the clamp from rows already read. From drain line H+2 on all three front rows are row H-1, whose bank also serves a filter read in that line, so the bank would need two reads in a word period.
      - high
@@ -114,12 +114,12 @@ No requirement was eased.
      - ``pixel_input`` gets a second clock gate (``u_gate_pixel``) for ``pos_pixel`` and ``pos_store``, which sit beside the line store's write side, south of the banks, while the line and column registers sit north of them. Both gates take ``advance_next``. If the new gate's enable arrived late at its latch, the pixel would move one cycle after its position, and the line store would write a stale pixel at column 0 of a new strip with no other sign.
      - medium
      - None in the RTL. The enable check of each clock gate is a setup check that the sign-off command times at every corner, with no exception on it. The flow places each gate at the centre of its registers and repairs the enable net after the tree.
-     - setup at both gates' enable pins in every routed run; gate-level simulation of every bench run (sign-off ``gatesim``)
+     - the sign-off command's setup check, enable pins of clock gates included, which passes in the ECO touch-up and the relay run; gate-level simulation of every bench run (sign-off ``gatesim``), which passes on the second routed block and in the relay run
    * - C2
      - The read pointer's second copy (``read_select_flags``) and the input buffer's pointer are equal registers. A synthesis step that merges equal registers would fold them back, and the worst setup path of the ECO run would return unchanged.
      - low
      - The copy carries ``keep``, and an assertion checks in every cycle that the two copies are equal.
-     - the assertion, active in every bench run; the synthesised netlist keeps ``u_pixel_input.read_select_flags``
+     - the assertion, active in every bench run; the synthesised netlist keeps ``u_pixel_input.read_select_flags``, and the sign-off command's RTL comparison passes on the second routed block
    * - C3
      - ``pos_line_ahead`` holds ``pos_line`` + 1 so that the strip start and the column wrap only select the next line. If it fell out of step (after a reset, at a start, at the 0xFFFF wrap), lines would be numbered wrongly from then on.
      - low
@@ -129,5 +129,5 @@ No requirement was eased.
      - ``period_bin``'s ring of 16 group counts is written as one register per slot. A wrong index would shift a group count by one slot and every period estimate would change.
      - none
      - No finding. The old and new modules gave the same slots and ports over 200,000 random cycles in Icarus and Verilator, with shifting and normal cycles, in a simulation run once for the review and not kept.
-     - bench runs ``test=estimator`` and ``test=workload``; the sign-off command's RTL comparison
+     - bench runs ``test=estimator`` and ``test=workload``; the sign-off command's RTL comparison, which passes on the second routed block and in the relay run
 

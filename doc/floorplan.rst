@@ -2,7 +2,7 @@ Potoroo-SEG floorplan, clocking and power grid
 ==============================================
 
 Potoroo-SEG is laid out as one flat block in IHP SG13G2: an L-shaped core with the ten SRAMs of
-the kit, about 42,000 cells of logic, a pixel clock tree with early taps for the SRAMs, and a
+the kit, about 32,000 logic cells, a pixel clock tree with early taps for the SRAMs, and a
 supply grid that leaves every fourth Metal5 track to the chip.
 The chip's compression engine sits in the notch at the northeast corner, and the pixels leave the
 block towards it from the notch's south-facing side.
@@ -51,8 +51,9 @@ and rounds H to whole rows and W to whole sites. The first synthesis of the comp
 
 The die is a little larger than the estimate of 2.9 mm by 1.8 mm made before synthesis. The RTL holds
 about 9,600 flops against 8,000, and every flop without a reset gets a tie cell on its reset pin.
-The outline was sized from the synthesis at the RTL freeze and is now fixed at 2981.76 um by
-1863.54 um (5,556,629 um2, the specification's limit is 5,556,700 um2). The flow sets
+The first placement used this outline (run record "First placement and clock tree"), and it is
+frozen with the RTL at 2981.76 um by 1863.54 um (5,556,629 um2, the specification's limit is
+5,556,700 um2). The flow sets
 ``FLOORPLAN_DIE`` to it, so a later RTL change shows up as utilisation, never as a larger die.
 
 Macros
@@ -88,7 +89,7 @@ Banks 0 to 3 face the lower channel and banks 4 to 7 the upper one, as the read 
    * - peak map, north edge at the west
      - (10.08, 1732.08)
      - R0
-   * - label map, north edge 50.4 um west of the notch
+   * - label map, north edge 50.8 um west of the notch
      - (1035.36, 1713.60)
      - R0
 
@@ -113,7 +114,8 @@ Anchored registers
 
 Over the banks no vertical layer is free, so a net with pins in both channel rows, or in a channel and north of the line store, must go round through the west passage, the column gap or the line store's east end.
 Left to itself the placer puts the crossbar and parts of the read path where both channel rows are nearest, and their nets cross the banks.
-``flow/anchors.tcl`` therefore places a few register groups before global placement, each at the nearest free site to its target, with a site of padding on each side:
+``flow/anchors.tcl`` therefore places a few register groups before global placement, each at the nearest free site to its target.
+Each anchor keeps a site of padding on each side and two spare sites on its right, so that repair can upsize it without pushing a neighbour off its padding:
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +133,7 @@ Left to itself the placer puts the crossbar and parts of the read path where bot
 
 The placer then fills in the lanes, the phase delays and the windows between these ends, and ``flow/place_post.tcl`` frees the anchors after detailed placement, so that later legalisation can move them.
 The RTL helps in the same way: each channel row has its own copy of the position pipeline's first two stages and of its bank controls (:doc:`microarchitecture`).
-The effect on global routing is recorded in ``runs/line-store-routing.rst``.
+The effect on global routing is recorded in the run record "Line-store routing: anchors and channel copies".
 
 Pins
 ----
@@ -234,15 +236,16 @@ clocks the register side of the bridge, about 80 flops.
 The tree builder clusters at most eight sinks, because the kit's Liberty limits every fanout to 8,
 clocks included, and places buffers every 100 um on the trunk.
 Clock nets above the leaf level, that is every net of the tree that reaches no register, latch or SRAM
-clock pin directly, are routed on Metal4 and Metal5 only.
+clock pin directly, are given Metal4 and Metal5 only, by the global router and by a pass that routes
+them alone before detailed routing (see Manufacturability rules).
 Metal4 cannot cross an SRAM, so their vertical runs use the west passage, the column gap and the
 east side of the line store.
 
 The SRAMs need about 1.0 ns of hold on data and 0.9 ns on address at the slow corner, which a flop's
 clock-to-output does not give.
 Their clock pins are therefore tapped about 0.75 ns ahead of the registers that launch into them and
-capture from them. This is deliberate skew, and the read path (6.8 ns with derates) gets the same
-0.75 ns back.
+capture from them. This is deliberate skew, and the read path (6.8 ns with derates, an estimate) gets
+the same 0.75 ns back.
 ``flow/clock_pre.tcl`` takes the SRAM clock pins off ``clk_pix`` before the tree is built, so that the
 builder does not balance them with the registers.
 ``flow/clock_post.tcl`` first reads the constraints again with the tree built, so that the port
@@ -259,6 +262,7 @@ Insertion delay costs through the derate: the part of two registers' clock paths
 shared is derated both ways, so each nanosecond of it takes about 0.1 ns from setup and hold.
 Skew costs directly, setup at the slow corner and hold at the fast one, where the tree is about
 0.45 times as slow.
+The figures in the last column are planning estimates, made before the tree was built.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +289,10 @@ Skew costs directly, setup at the slow corner and hold at the fast one, where th
      - the specification's limit
 
 The lead is measured on the routed block, with the sign-off command's extraction, and not at
-placement, because the taps are chosen on estimates (``make clock-report``). ``make clock-structure``
-prints the tree per clock gate: the gate's place against its registers, the buffer levels below it
+placement, because the taps are chosen on estimates (``make clock-report``).
+On the routed block the relays of the ECO touch-up raised the skew to 0.97 ns, over the 0.5 ns of the
+budget, and the repair absorbed it.
+``make clock-structure`` prints the tree per clock gate: the gate's place against its registers, the buffer levels below it
 and the spread of its registers' arrivals.
 
 Constraints
@@ -297,6 +303,7 @@ interface. ``potoroo_seg.func.sdc`` and ``potoroo_seg.shift.sdc`` set each mode'
 ``scan_en`` and ``test_mode`` at 0 or 1 before they read it.
 The flow reads ``potoroo_seg.sdc`` alone, which keeps the functional periods and leaves the two test
 inputs free, so that the shift paths into the scan flops are timed and repaired for hold.
+``potoroo_seg.views.sdc`` is the functional mode without port driving cells, for the block's timing views.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +359,9 @@ Manufacturability rules
 
 The three rules of the yield review are applied by the flow and counted by
 ``scripts/manufacturing_rules.tcl``, which reports each rule with its violations and exits with 1
-on any violation or on a rule it could not check (the clock rule before routing).
+on any violation or on a rule it could not check.
+``RULES`` selects rules by key (``clock``, ``padding``, ``tracks``) for a database that is not yet
+routed, and a rule left out is reported as not selected.
 
 .. list-table::
    :header-rows: 1
@@ -361,10 +370,10 @@ on any violation or on a rule it could not check (the clock rule before routing)
      - Applied by
      - Counted as
    * - clock nets above the leaf level on Metal4 and Metal5 only, except vias to pins
-     - the global router's clock layers (``flow/fastroute.tcl``), and from 2ec72bd the trunk pass before detailed routing (``flow/clock_layers.tcl``)
+     - the global router's clock layers (``flow/fastroute.tcl``), and from 2ec72bd the trunk pass before detailed routing (``flow/clock_layers.tcl``), which routes the trunks alone on Metal4 and Metal5 in a copy of the block and copies their wires in
      - every wire or route guide of such a net on another layer, more than 1 um from its own pins
    * - one site of padding on each side of scan flops and cells with four or more inputs
-     - ``set_placement_padding`` before every legalisation (``flow/padding.tcl``), the route stage's antenna repair included, and the ECO's legalisation rounds
+     - ``set_placement_padding`` of one site on each side before every legalisation (``flow/padding.tcl``), the clock tree stage and the route stage's antenna repair included, and the ECO's legalisation rounds
      - every such cell with less than one site to a neighbour in its row (fill and decap count as free)
    * - one Metal5 track in four left for the chip
      - routing blockages on the reserved tracks, and the grid drawn around them
@@ -394,16 +403,16 @@ Each target makes the stages before it.
      - ``floorplan.py``, then floorplan, SRAMs, rows and grid
      - ``2_floorplan.odb``
    * - ``place``
-     - global placement, chains, repair of slew and fanout, detailed placement
+     - anchors, global placement, chains, repair of slew and capacitance with 20% margins, detailed placement
      - ``3_place.odb``
    * - ``cts``
-     - clock gates moved to their registers, clock tree, SRAM taps, timing repair
+     - clock gates more than 100 um from their registers moved to them, clock tree, SRAM taps, timing repair
      - ``4_cts.odb``
    * - ``grt``
      - global routing at the adjustments of ``flow/global_route_pre.tcl``, repair, antenna repair, and one more electrical repair on the final routes (``flow/global_route_post.tcl``)
      - ``5_1_grt.odb``
    * - ``route``
-     - detailed routing, antenna repair, fill cells
+     - padding and the trunk pass (``flow/detail_route_pre.tcl``), detailed routing, antenna repair, fill cells
      - ``5_route.odb``
    * - ``eco``
      - ``flow/eco.tcl`` on the routed database with the sign-off command's parasitics, in two steps (below)
@@ -417,20 +426,33 @@ Each target makes the stages before it.
    * - ``check-rules``
      - ``scripts/manufacturing_rules.tcl`` on ``6_final.odb``
      -
+   * - ``check-rules-stages``
+     - the same script after every stage that legalises, from ``3_place.odb`` to ``6_final.odb``, the clock rule from detailed routing on
+     -
+   * - ``check-rules-fault``
+     - the same script on ``6_final.odb`` with one violation of each rule planted, which must fail and count every rule
+     -
 
-The stages run again when one of our own scripts changes. Every estimate of wire parasitics uses
-``flow/set_rc.tcl``, fitted to the sign-off command's extraction (runs/parasitics-calibration.rst).
+The stages run again when one of our own scripts changes. Every estimate of wire parasitics, the
+ECO's included, uses ``flow/set_rc.tcl``, fitted to the sign-off command's extraction at the slow
+corner (run record "Parasitic estimates against the sign-off extraction"). The fast corner takes the
+same values, although its extraction has 0.79 times their capacitance.
 
 The ECO stage repairs what only the routed parasitics show.
-Its first step gives a leaf clock buffer that stands far from its registers a buffer of the same size at their centre, splits clock buffers with more than eight sinks,
+Its first step gives every register that stands 250 um or more from the driver of its clock net a relay, a buffer of the driver's size at the centre of such registers,
+and splits clock buffers with more than eight sinks, giving half of them to a twin.
+It also upsizes clock buffers whose sinks see more than 0.22 ns of slew, moves the tie cell of an SRAM pin next to the pin when it stands more than 20 um off,
 and puts a strong buffer after each weak driver whose net the command's extraction shows over the slew or capacitance limit.
-Its second step, after a new extraction, patches the TopMetal1 strap ends over the rail stacks and repairs slew, setup and hold.
+Its second step, after a new extraction, patches the TopMetal1 strap ends over the rail stacks and repairs slew and capacitance with 10% margins, then setup with 0.1 ns of margin, then hold.
 Each step keeps the routed cells in place, except those short of their padding, legalises the new ones and routes only the nets that changed.
 
 Results
 -------
 
-These are the figures of the first routed block, built by ``make signoff`` from a clean checkout at 6d680b5 (runs/first-routed-block.rst), and of the second, built with the closure flow from 904f5c8 and taken through two ECOs on the same routed database (runs/second-routed-block.rst, runs/eco-touch-up.rst).
+These are the figures of the first routed block, built by ``make signoff`` from a clean checkout at 6d680b5 (run record "First routed block: make signoff from a clean checkout"),
+and of the second, built with the closure flow from 904f5c8 (run record "Second routed block: the closure flow and its ECO").
+The second block's routed database then went through the ECO stage twice more, in the ECO touch-up at 87c9d7e and in the relay run at 4c096aa (run records "ECO touch-up on the second routed block" and "ECO with a relay for every far register").
+Neither rerun the route stage, so the trunk pass and the padding before detailed routing (2ec72bd) have not been through a whole run.
 Slack is at the slow corner for setup and the fast corner for hold, from the sign-off command's extraction.
 
 .. list-table::
@@ -439,44 +461,61 @@ Slack is at the slow corner for setup and the fast corner for hold, from the sig
    * - Figure
      - First block, clean run
      - Second block, before its ECO
-     - Second block, after the touch-up (87c9d7e)
+     - ECO touch-up (87c9d7e)
+     - Relay run (4c096aa)
    * - utilisation over the L-shaped core, routed
      - 55.6%
      - 
+     - 55.7%
      - 55.7%
    * - global-route overflow, detailed-route violations, antenna violations
      - 0, 0, 0
      - 0 at the first attempt, 0, 0
      - 0, 0, 0
+     - route not rerun
    * - setup WNS (func)
      - -3.81 ns, 45 endpoints
      - -0.41 ns
      - +0.003 ns
+     - +0.006 ns
    * - hold WNS
      - -0.148 ns, 35 endpoints
      - -0.06 ns
      - +0.036 ns
+     - +0.029 ns
    * - ``clk_pix`` insertion delay and skew (slow corner, our clock report)
      - 3.08 ns, 1.50 ns
      - 
      - 3.07 ns, 0.97 ns
-   * - SRAM clock pins ahead of the registers (slow corner)
+     - 3.07 ns, 0.97 ns
+   * - SRAM clock pins ahead of the registers (slow corner, our clock report)
      - 0.42 to 0.83 ns
      - 
      - 0.64 to 0.90 ns
+     - CLOCK PASS at every corner
+   * - register clock pins over 150 ps of slew (typical corner)
+     - 21, worst 398 ps
+     - 
+     - 1, 222 ps
+     - none
    * - DRC violations (the kit's deck)
      - 56
      - 
-     - 0 (after the first ECO of the second block)
-   * - static IR drop
+     - 0
+     - not run
+   * - static IR drop (estimate)
      - 0.83%
      - 
-     - 0.95% (after the first ECO of the second block)
+     - 0.95%
+     - passes
    * - manufacturability rules: clock layers, padding, reserved tracks
      - 330, 15, 0
      - 295, 17, 0
      - 389, 0, 0
+     - 383, 0, 0
 
+The IR drop is an estimate, because the sign-off command sees the SRAMs only through their abstracts and takes the block's power at the typical corner.
 The global route converged once the read path's ends were anchored, each channel row had its own control, and the route ran at the adjustments of ``flow/global_route_pre.tcl``.
 On the second block the fitted wire RC, the gates at their registers and the repair after global route brought setup before the ECO from -3.81 ns to -0.41 ns.
-The clock layers rule still fails because the detailed router reaches the trunk buffers' pins through Metal2 and Metal3 (runs/clock-layers.rst); the trunk pass in the flow from 2ec72bd addresses that.
+The clock layers rule still fails because the detailed router reaches the trunk buffers' pins through Metal2 and Metal3, and the ECO's relays and split buffers add nets of their own (run record "Clock trunks on Metal2 and Metal3").
+The trunk pass in the route stage addresses the first cause, and a whole run with it is still to come.

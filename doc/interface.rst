@@ -147,7 +147,7 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` a
 The transfer is complete in the ``reg_ack`` cycle.
 If ``reg_req`` is still high in the next cycle, that is a new transfer, whose payload must already be on the bus.
 The block takes the payload into its own register when it starts a transfer, crosses it to ``clk_pix`` by a four-phase handshake, and carries out the access in the pixel domain.
-A transfer takes about eight ``clk_reg`` cycles plus four ``clk_pix`` cycles.
+``reg_ack`` rises about four ``clk_reg`` cycles after the edge that takes the request: the request passes a two-flop synchroniser and the access takes one more ``clk_pix`` cycle, and the acknowledge then passes a two-flop synchroniser on ``clk_reg``.
 Between two transfers the block waits until the acknowledge of the first has fallen in its own synchroniser, which is about three more ``clk_reg`` cycles.
 
 Register accesses and the pixel streams never stall each other.

@@ -71,7 +71,8 @@ data does not slow the state machine. Assertions check in every cycle that the t
 and that ``pos_line_ahead`` stays one ahead while a strip runs.
 ``pos_pixel`` and ``pos_store`` sit by the line store's write side, south of the banks, and the line
 and column registers by the estimator, north of them, so each group has its own clock gate with the
-same enable (``u_gate_pixel`` and ``u_gate``).
+same enable (``u_gate_pixel`` and ``u_gate``). Both gates take ``advance_next``, the input of the
+``advance`` register, so that each new position is on the stream throughout the advance cycle that carries it.
 
 Windows (``line_store``)
 ------------------------
@@ -208,7 +209,7 @@ chooses between them as before. A 4x4 dot of one luma value gives exactly one pe
      - ``peak_write``, ``peak_row``, ``peak_word``, ``peak_bits``
 
 In the synthesised netlist the candidates take 15 gate levels (2.1 ns at the slow corner before
-placement) and the window sum to the peak bit 13 levels (1.8 ns). The row sums, which did not change,
+placement, an estimate) and the window sum to the peak bit 13 levels (1.8 ns, also an estimate). The row sums, which did not change,
 remain the longest path of the unit.
 
 Border pixels:
@@ -227,11 +228,16 @@ against N anyway, so a match there changes nothing. ``strip_ended`` falls at the
 position, before any row of that strip reaches the front window.
 
 Estimate and label (``period_estimator``, ``block_classifier``)
---------------------------------------------------------------
+---------------------------------------------------------------
 
 ``period_estimator`` owns the peak map and takes ``peak_*``. It gives ``block_classifier`` one estimate per block, in column order:
 ``estimate_valid``, ``estimate_row[13:0]``, ``estimate_col[7:0]``, ``hbest[4:0]``, ``hpeak[7:0]``, ``vbest[4:0]``, ``vpeak[7:0]`` (spacings as values, not indices).
 Their pace between the two units is theirs to agree on.
+
+Each spacing bin (``period_bin``) keeps the counts of its 16 block groups on a ring that moves with
+the sweep, one register per slot (``g_slot[s].group_count``), so that the netlist keeps a name for every
+count. Every stage of the estimator has a clock gate of its own, enabled only while the stage holds
+work.
 
 ``block_classifier`` writes each label at the fixed position (4j+6, 4c + ``LABEL_WRITE_OFFSET``):
 
@@ -301,7 +307,8 @@ Filter output (``descreen_filter``)
      - 16, 10
      - its position
 
-``pixel_output`` derives the output flags from ``out_row``, ``out_col``, ``strip_ended`` and ``last_line``, and reports occupancy to ``pixel_input`` for the ``advance`` decision, and ``strip_done`` when the pixel with ``pix_out_strip_end`` has been taken.
+``pixel_output`` derives the output flags from ``out_row``, ``out_col``, ``strip_ended`` and ``last_line``.
+It gives ``pixel_input`` three signals: ``output_room`` for the ``advance`` decision, ``output_last`` with the push of the pixel that carries the strip end, and ``strip_done`` in the cycle after that pixel has been taken at the port.
 
 Configuration (``register_file``)
 ---------------------------------

@@ -293,7 +293,7 @@ The output buffer therefore holds three pixels: the one on the port and two more
 The input side has a three-entry buffer of the same kind, so that ``pix_in_ready`` comes from a flop.
 
 Latency and throughput. Output pixel (y, x) enters the pipeline's last stage while line y+13 arrives, a fixed number of advance cycles D after its input.
-Without stalls its latency is 13 x 1,024 + D cycles, with D under 100 (the measured value is in the README), against the limit of 16,424.
+Without stalls its latency is 13 x 1,024 + D cycles, with D under 100, against the limit of 16,424. The sign-off command's bench measures it as ``bench_latency_cycles``.
 Inside a strip the block takes one pixel per cycle.
 The store cannot lag less. A window of 16 lines holds row L-15 as its oldest, and the filter needs rows y-2 to y+2 and the frozen label, which is ready after line 4j+12.
 
@@ -322,7 +322,7 @@ Features. Block row j's features are complete after row 4j+3, that is, in line 4
 Estimator and classifier. Block row j is estimated during line 4j+6, when the peak map holds exactly rows 4j-10 to 4j+5.
 The label of block (j, c) is written at position (4j+6, 4c + 259), which runs on into line 4j+7 for c >= 192.
 The last label (c = 255) is written at position (4j+7, 255), before pass 3(4j+7)+1 starts at (4j+7, 341).
-The estimator is clock-gated outside the positions (4j+6, 0) to (4j+7, 511) of each block row.
+Each stage of the estimator has a clock gate of its own, enabled only while that stage holds work, so outside a sweep only the peak-map writes and the strip start clock it.
 
 Label map. Word c holds block column c, with block row j in bits 4(j mod 8)+3 to 4(j mod 8).
 Port A writes and port B reads, both on ``clk_pix``. In each word period the regularizer reads in phases 0 to 2, and the filter reads in phase 3.
@@ -438,7 +438,7 @@ Size
 ----
 
 The estimator's histograms grow with N, so N sets the block's size. It was planned at 16 and may be set from 12 to 24.
-The first synthesis at 16 gave 34,410 logic cells against the planned 31,000, and 12 came nearest, at 32,097 (runs/synthesis-count.rst).
+The first synthesis at 16 gave 34,410 logic cells against the planned 31,000, and 12 came nearest, at 32,097 (run record "First synthesis and the candidate count").
 At 12 every candidate is below the vertical limit of 15 pixels, so V = N+1 and both directions cover the same range.
 The RTL and the model stay parameterised, and the model's self-test checks the 15- and 17-pixel screens at 16 candidates.
 
@@ -449,7 +449,7 @@ The RTL is frozen at commit e1dfdf4, the first that passed the bench with the se
 From then on an RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names the reason.
 Coverage is measured in CI from the freeze: at e1dfdf4 the bench covers 99.6% of lines and 99.2% of branches.
 The lines it missed were the default branch of the input state machine, which no legal state reaches, the distance-four step of the regularizer's prefix over the eight rows of a column, which no case of the bench exercises, and the test-mode bypass of the reset synchronisers.
-The bench run ``test=testmode``, added for a mutant that survived, now reaches that bypass, and the bench covers 99.6% of lines and 99.5% of branches (the sign-off command's coverage check on the RTL of 9caa4a9).
+The bench run ``test=testmode``, added for a mutant that survived, now reaches that bypass, and the bench covers 99.6% of lines and 99.5% of branches (the sign-off command's coverage check in the function run at 9caa4a9, run record "Mutant survivors of the ECO run").
 
 Changes since the freeze:
 
@@ -465,4 +465,4 @@ Changes since the freeze:
    * - ``pixel_input`` keeps ``pos_line`` + 1 in a register, so that the start and column decisions only select the next line
      - the same setup report: the next four paths (-1.09 to -0.90 ns) run from ``state[2]`` through the line increment to ``last_line[15:14]`` and ``pos_line[15:14]``
    * - ``pixel_input`` clocks ``pos_pixel`` and ``pos_store`` from a gate of their own
-     - the clock report on the same block: the single gate's registers lie on both sides of the line-store banks, 995 um apart, and their clock arrivals spread over 1.0 ns (3.70 to 4.73 ns at the slow corner)
+     - the clock structure report (``make clock-structure``) on the same block: the single gate's registers lie on both sides of the line-store banks, 995 um apart, and their clock arrivals spread over 1.0 ns (3.70 to 4.73 ns at the slow corner)
