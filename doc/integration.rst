@@ -21,9 +21,8 @@ pixel-output pin order.
 Each Liberty model is written by an OpenROAD session of its own, because one session with
 several corners would give the fast model the slow clock-to-output times.
 
-Every figure on this page names one of the runs below. The figures of the sections before Known
-limits describe the first routed block after its ECO, and Known limits describes the second
-routed block after its ECO touch-up, whose ports, outline, grid and clocks are built the same way.
+Every figure on this page comes from one of the two runs below, both on the block that the
+clean run at eb55b5b built from a clean checkout, ECO included.
 The figures will move with the next full run, and each is kept in one table for that reason.
 
 .. list-table::
@@ -32,26 +31,17 @@ The figures will move with the next full run, and each is kept in one table for 
    * - Run
      - What ran
      - Database
-   * - ECO run
-     - ``make signoff`` on the block after the ECO stage: the sign-off command in both modes at
-       the three corners, our scan check, rule script and clock report, and ``make views``
-       (run record "ECO on the routed block")
-     - the block routed from 6d680b5, with the ECO stage of the df67073 flow
+   * - the clean run at eb55b5b
+     - ``make signoff FLOW_THREADS=8`` from a clean checkout: synthesis to the final stage with
+       the ECO, ``make views``, the sign-off command in both modes at the three corners, and our
+       scan check, rule script, clock report (``scripts/clock_report.tcl``) and view checks
+       (run record "Release 1.0: the clean run at eb55b5b and the record run")
+     - the block built from eb55b5b
    * - integration measurements
-     - on the ECO run's final database: the clock report (``scripts/clock_report.tcl``) at each
-       corner with the sign-off command's extraction of that corner, the rule script at four
-       threads, and two OpenROAD sessions by hand, one timing the pixel ports with the
-       functional constraints and the same extraction, and one reading the supply shapes and
-       routing tracks
+     - on the clean run's final database: one OpenROAD session per corner, with a script that is not
+       part of the repository, timing the pixel ports with the functional constraints and the sign-off command's Liberty and
+       extraction of that corner, and reads of the supply shapes and of the abstract
      - the same
-   * - second run
-     - synthesis to detailed routing at 904f5c8, the ECO stage, ``signoff run`` and our scripts at
-       5a12409 (run record "Second routed block: the closure flow and its ECO")
-     - the block routed from 904f5c8
-   * - ECO touch-up
-     - the ECO stage again at 87c9d7e on the second run's routed database, then the final stage,
-       the views, ``signoff run`` and our scripts (run record "ECO touch-up on the second routed block")
-     - the same routed block, with the ECO of 87c9d7e
 
 The sign-off extraction takes the kit's nominal RC for the typical corner and scales the
 capacitance by 1.12 for the slow corner and by 0.88 for the fast one.
@@ -67,7 +57,7 @@ near its edges.
    :header-rows: 1
 
    * - Item
-     - Value (um)
+     - Value in the abstract of the clean run (um)
    * - outline, lower-left corner at the origin
      - 2981.76 by 1863.54
    * - notch
@@ -97,7 +87,7 @@ Abstract and routing over the block
    :header-rows: 1
 
    * - Layer
-     - In the abstract of the ECO run
+     - In the abstract of the clean run
      - What the chip may do over the block
    * - Metal1 to Metal4
      - one obstruction over the L-shaped block
@@ -125,7 +115,8 @@ The reserved tracks are feed-throughs for the chip's east-west routing across th
 over the whole rectangle, and ``scripts/abstract_lshape.py`` turns it into the L-shaped one with
 the reserved tracks, every pin and TopMetal2 open. ``make views-check`` reads it back with the
 kit's technology LEF and checks every port's edge and layer, the outline and notch, the supply
-pins and the reserved tracks.
+pins and the reserved tracks. In the clean run it passed, as did its checks of the Liberty models
+and of the pixel-output pin order.
 
 Pins
 ----
@@ -136,7 +127,7 @@ Pins
    * - Ports
      - Edge
      - Layer
-     - Pins
+     - Pins, clean run
      - Span (um)
    * - ``pix_in_*``
      - west edge, at the lower line-store channel
@@ -201,7 +192,7 @@ The chip connects from TopMetal2 with TopVia2 at each crossing of its straps and
      - 62.58 + 75.6 n, n = 0 to 38, and 38.76, 846.00, 1749.36
      - 11.34 to 1852.20, or to 1013.04 for the 16 straps under the notch
 
-These come from the integration measurements and agree with the abstract.
+These are read from the abstract of the clean run, and the SRAM straps from its final database.
 The three extra VSS straps serve rows that end at an SRAM or at the notch on both sides, whose
 rails would otherwise reach VSS nowhere.
 
@@ -215,26 +206,28 @@ The sign-off command holds the block to the whole 3%, and the 1.0% share is our 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, ECO run
+   * - Figure, the clean run at eb55b5b
      - Value
    * - power on the workload bench run, typical corner (1.2 V, 25 C), 759 us of activity
-     - 73.1 mW, SRAMs included
+     - 73.5 mW, SRAMs included
    * - of which the clock network
-     - 31.8 mW
+     - 31.9 mW
    * - of which registers and combinational logic
-     - 20.8 mW and 3.7 mW
+     - 20.9 mW and 3.9 mW
    * - of which the SRAMs (estimate, from the kit's SRAM Liberty)
      - 16.8 mW
    * - of which leakage
      - 0.02 mW
    * - mean supply current, from the total at 1.2 V
      - 61 mA
-   * - static IR drop on VDD, worst instance at (1215.6, 778.7)
-     - 6.08 mV (0.51%)
-   * - static IR drop on VSS, worst instance at (1369.2, 283.9)
-     - 5.03 mV (0.42%)
+   * - static IR drop on VDD, worst instance at (846.0, 499.5)
+     - 11.3 mV (0.94%)
+   * - static IR drop on VSS, worst instance at (864.2, 503.1)
+     - 10.2 mV (0.85%)
 
-The total and both drops include the SRAMs' share, so they rest partly on that estimate.
+The total and both drops include the SRAMs' share, so they are estimates too.
+Both worst instances are clock buffers below the clock gate of the line store's channel 0, and
+both drops are inside the block's 1.0% share.
 The activity comes from a simulation without cell delays, which leaves glitch power out.
 
 Clocks
@@ -246,15 +239,15 @@ Clocks
    * - Port
      - Functional
      - Scan shift
-     - Slow Liberty view of the ECO run: pin capacitance, minimum and maximum clock tree path
+     - Slow Liberty view of the clean run: pin capacitance, minimum and maximum clock tree path (rising edge)
    * - ``clk_pix``
      - 118 MHz (8.474 ns), the pixel streams, the register file and every SRAM
      - 25 MHz (40 ns) from the tester, chains 0 to 7
-     - 0.160 pF, 1.99 ns, 4.34 ns
+     - 0.178 pF, 1.89 ns, 3.35 ns
    * - ``clk_reg``
      - 50 MHz (20 ns), asynchronous to ``clk_pix``, the register side of the bridge
      - 25 MHz (40 ns) from the tester, chain 8
-     - 0.054 pF, 0.54 ns, 0.58 ns
+     - 0.058 pF, 0.55 ns, 0.60 ns
 
 The block has no clock multiplexer. In scan test the chip brings the tester's 25 MHz clock to
 both clock pins.
@@ -276,26 +269,27 @@ The table gives the insertion delay from each clock pin to the block's registers
      - ``clk_pix`` min, mean, max (ns)
      - ``clk_reg`` min, mean, max (ns)
      - SRAM clock pins ahead of the ``clk_pix`` mean (ns), line-store banks, peak map, label map
-     - port registers' spread from the mean (ns), ``clk_pix``, ``clk_reg``, ECO run
+     - port registers' spread from the mean (ns), ``clk_pix``, ``clk_reg``
    * - slow (1.08 V, 125 C, max RC)
-     - 2.784, 3.153, 4.726
-     - 0.676, 0.696, 0.708
-     - 0.39 to 0.56, 0.81, 0.83
-     - 0.498, 0.020
+     - 2.792, 3.070, 3.582
+     - 0.678, 0.694, 0.717
+     - 0.65 to 0.81, 0.87, 0.89
+     - 0.205, 0.023
    * - typical (1.20 V, 25 C)
-     - 1.789, 2.039, 3.203
-     - 0.430, 0.445, 0.454
-     - 0.24 to 0.33, 0.52, 0.54
-     - 0.354, 0.015
+     - 1.810, 1.983, 2.326
+     - 0.432, 0.444, 0.459
+     - 0.41 to 0.54, 0.56, 0.59
+     - 0.113, 0.015
    * - fast (1.32 V, -40 C, min RC)
-     - 1.245, 1.426, 2.325
-     - 0.295, 0.307, 0.313
-     - 0.15 to 0.21, 0.36, 0.38
-     - 0.262, 0.012
+     - 1.268, 1.387, 1.670
+     - 0.298, 0.307, 0.317
+     - 0.28 to 0.39, 0.40, 0.42
+     - 0.076, 0.011
 
-All columns but the last come from the integration measurements. The last is the sign-off
-command's check that every register on a port path lies within 0.5 ns (``clk_pix``) or 0.6 ns
-(``clk_reg``) of the mean.
+All columns but the last come from our clock report of the clean run, with the sign-off
+command's extraction of each corner. The last is the sign-off command's check in the same run
+that every register on a port path lies within 0.5 ns (``clk_pix``) or 0.6 ns (``clk_reg``) of the
+mean.
 The wider ``clk_pix`` spread between the minimum and the maximum is inside the block and is
 timed there. It does not reach the ports.
 
@@ -304,10 +298,10 @@ The SRAM clock pins are tapped ahead of the registers on purpose. The kit's SRAM
 the clock tree was built for a lead of 0.75 ns at the SRAMs, and the read path gets the same time
 back.
 This lead is internal and the chip has nothing to do for it.
-The minimum and maximum clock tree paths of the Liberty views are extremes, not a balance point,
-and the views use another extraction (see Known limits), so the chip should balance on the mean
-in the table above.
-The line-store banks came out with less lead than planned (see Known limits).
+The minimum and maximum clock tree paths of the Liberty views are extremes without derate, not a
+balance point, so the chip should balance on the mean in the table above.
+In the clean run every SRAM's lead at the slow corner lies inside the 0.6 to 0.9 ns planned in
+Potoroo-SEG floorplan, clocking and power grid, section Clock budget.
 
 Port budgets
 ------------
@@ -368,8 +362,9 @@ change before that edge.
 Pixel port timing
 -----------------
 
-The notch-side outputs were timed at each corner against the budgets above. Times are from the
-rising edge at the ``clk_pix`` pin, and slack is the block's margin inside its own budget.
+The notch-side outputs were timed at each corner against the budgets above, with the functional
+constraints and their derates. Times are from the rising edge at the ``clk_pix`` pin, and slack is
+the block's margin inside its own budget.
 The chip gets the whole budget whatever the slack.
 
 .. list-table::
@@ -380,34 +375,36 @@ The chip gets the whole budget whatever the slack.
      - earliest ``pix_out_*`` after the register mean (ns)
      - ``pix_out_*`` setup and hold slack (ns)
      - ``pix_out_ready`` setup and hold slack (ns)
-     - west ``pix_in_*`` setup and hold slack (ns)
+     - west ``pix_in_*`` inputs, setup and hold slack (ns)
    * - slow
-     - 5.297, 3.608
-     - 0.455
-     - 2.339, 0.726
-     - 0.326, 0.466
-     - 0.245, 0.219
+     - 4.475, 3.369
+     - 0.299
+     - 3.176, 0.400
+     - 0.249, 0.517
+     - 1.177, 0.836
    * - typical
-     - 3.342, 2.273
-     - 0.234
-     - 3.151, 0.409
-     - 2.156, 0.237
-     - 2.115, 0.123
+     - 2.801, 2.140
+     - 0.157
+     - 3.707, 0.204
+     - 2.120, 0.275
+     - 2.644, 0.436
    * - fast
-     - 2.289, 1.555
-     - 0.129
-     - 3.586, 0.242
-     - 3.156, 0.108
-     - 3.168, 0.050
+     - 1.902, 1.479
+     - 0.092
+     - 3.980, 0.110
+     - 3.161, 0.138
+     - 3.488, 0.220
 
-The latest output is ``pix_out_data[3]`` and the earliest ``pix_out_data[5]`` at every corner.
+The latest output is ``pix_out_data[11]`` at the slow and typical corners and
+``pix_out_strip_start`` at the fast one. The earliest is ``pix_out_class[1]`` at every corner.
 The register mean is the ``clk_pix`` mean in the Clocks table.
 ``pix_out_ready`` has the least setup margin of the notch-side ports, because it drives the hold of
 every output register and the output buffer's write enable.
 At the fast corner the compression engine's hold time, and its clock skew to our mean, must fit
 in the time from the register mean to the earliest output, less its own uncertainty.
-Every path from or to a pixel or register port had positive slack in the same sessions, so none of
-the ECO run's failing paths starts or ends at one of these ports.
+The same sessions gave the sign-off command's worst setup and hold slack at every corner
+(0.209 ns and 0.142 ns at the slow corner), and in the clean run setup and hold passed at every
+corner in both modes.
 
 Resets
 ------
@@ -435,7 +432,7 @@ At power-on both may be asserted together and released together or one after the
        the first cycle is taken at the fourth edge (one edge later if the release falls within the
        synchroniser's settling time). A waiting register request is acknowledged within about
        200 ns (ten ``clk_reg`` cycles). ``pix_out_valid`` stays low until the first pixel of a new
-       strip has gone through, 13,331 cycles after its input in the workload bench run of the ECO
+       strip has gone through, 13,331 cycles after its input in the workload bench run of the clean
        run.
    * - ``rst_reg_n``
      - the request level, ``reg_ack``, ``reg_rdata`` and both register-side synchronisers
@@ -462,7 +459,7 @@ It also gives 16 register-domain resets during a checked strip, each followed by
 in the first cycle after it.
 Bench run ``test=resetack`` drops ``rst_pix_n`` just off every clock edge of a transfer, the
 ``reg_ack`` cycle included.
-Both runs passed in the ECO run on the RTL, the synthesised netlist and the final netlist.
+Both runs passed in the clean run on the RTL, the synthesised netlist and the final netlist.
 Shorter reset pulses than 40 ns were not simulated.
 
 Test
@@ -477,17 +474,17 @@ order of each chain.
    * - Chains
      - Ports
      - Clock
-     - Length (ECO run, scan check)
+     - Length (clean run, scan check)
    * - 0 to 7
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
      - ``clk_pix``
-     - 1,202 registers each
+     - 1,205 registers on chains 2, 5 and 7, and 1,204 on the others
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk_reg``
      - 81 registers
 
-All 9,697 registers are on a chain, and the scan check of the ECO run shifted a pattern through
+All 9,716 registers are on a chain, and the scan check of the clean run shifted a pattern through
 every chain of the final netlist without an error.
 In the RTL ``scan_out`` is tied low, because the chains are stitched by the flow, so a chip
 simulation of scan needs the netlist from ``make views``.
@@ -534,19 +531,24 @@ The product's yield review sets three rules, which the flow applies on top of th
 
    * - Rule
      - Counted by the script as
-     - Block, integration measurements
+     - Block, final database of the clean run
    * - clock nets above the leaf level use Metal4 and Metal5 only, except for vias to pins
      - every wire, or route guide before detailed routing, of such a net on another layer, more
        than 1 um from one of the net's own pins
-     - 390 places on 1,129 nets, all routed
+     - 193 places on 1,094 nets, all routed
    * - one placement site of padding on each side of scan flops and of cells with four or more inputs
      - every such cell with less than one site to its neighbour in the row, where fill and decap
        cells count as free
-     - 6 of 10,763 cells
+     - 0 of 10,837 cells
    * - one Metal5 track in four, across the whole outline, is left for the chip's own routing
      - every reserved track without a blockage from the die's west edge to its east edge, and
        every Metal5 shape of ours within spacing of one
-     - 0 on 1,109 tracks and 52,599 Metal5 shapes
+     - 0 on 1,109 tracks and 52,866 Metal5 shapes
+
+After detailed routing, before the ECO, the same script counted 87 clock-layer places and 4 padding
+faults in the clean run. The padding faults were antenna diodes that the route stage's antenna
+repair had placed against padded flops, and the ECO moves them. The ECO's relays and its own
+detailed route add the other clock-layer places.
 
 A leaf net is one that reaches the clock pin of a register, latch or SRAM. The script walks from
 every such pin back to the clock source through buffers, inverters and clock gates, and holds
@@ -574,20 +576,21 @@ detailed route, the ECO and the final stage, with one log for each in ``build/fl
 (``scripts/manufacturing_rules_faults.tcl``: the clock root net rerouted as 20 um of Metal3, one
 scan flop moved against its left neighbour, one reserved track's blockage removed) and passes only
 when the script fails with a count on every rule. ``make signoff`` runs all three targets.
-On the ECO run's database it took about two minutes and ended as follows:
+On the final database of the clean run it began and ended as follows:
 
 .. code-block:: text
 
-   clock: clknet_2_2_0_u_block_classifier.clk_queue on Metal3 at (1677.50 1194.80)
+   clock: clknet_0_u_label_regularizer.clk_filter_phase on Metal3 at (1310.78 1246.88)
    ...
-   padding: u_pixel_input.pos_line\[0\]$_DFF_PN0_ at (1301.76 1130.22), gaps 4.32 and 0.00 um
+   clock: delaynet_120_clk_pix on Metal2 at (1715.90 227.54)
 
    rule                                                                     checked                            violations
-   clock nets above the leaf level on Metal4 and Metal5                     1129 of 1129 nets routed           390
-   one site of padding beside scan flops and cells of four or more inputs   10763 cells                        6
-   one Metal5 track in four left for the chip                               1109 tracks, 52599 Metal5 shapes   0
+   clock nets above the leaf level on Metal4 and Metal5                     1094 of 1094 nets routed           193
+   one site of padding beside scan flops and cells of four or more inputs   10837 cells                        0
+   one Metal5 track in four left for the chip                               1109 tracks, 52866 Metal5 shapes   0
    MANUFACTURABILITY FAIL
 
+A padding violation prints as ``padding: CELL at (X Y), gaps LEFT and RIGHT um``.
 A reserved-track violation prints as ``reserved track: y Y open from x X`` for a gap in a blockage,
 or ``reserved track: WHAT at (X Y) on the track at y Y`` for a shape of ours on a track.
 
@@ -609,35 +612,42 @@ So on a chip only the first two summary lines mean anything, and the exit code w
 Known limits
 ------------
 
-The sign-off command's verdict on the ECO run was SIGNOFF FAIL. Apart from rows of the list of
-open items that no longer fail, every failing check is one of the items below.
+The sign-off command's verdict on the clean run at eb55b5b was SIGNOFF OPEN, with 31 checks passed
+and the record open. Its frozen and levels checks do not apply to this block.
+Of our own scripts in the same run, the rule script failed on the clock-layer rule on the final
+database and at every stage from detailed routing on, and the others passed.
+Every open item is among the rows below.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - In plain words
-   * - clock slew
-     - one register clock pin, ``u_pixel_input.pos_store``, sees 222 ps of slew at the typical corner
-       against 150 ps, on a leaf net whose other registers stand 637 um away by the leaf buffer
-       (ECO touch-up). The ECO of 4c096aa relays it and passes the command's clock checks, in a run
-       that left the DRC check out (run record "ECO with a relay for every far register").
-   * - clock skew
-     - ``clk_pix`` skew is 0.97 ns at the slow corner against the block's own budget of 0.5 ns, after
-       the ECO's relays (ECO touch-up). Timing passes with it; the chip sees only the insertion delay.
-   * - sign-off record
-     - the sign-off command's record of a whole run is not written yet, because no run has passed
    * - clock-layer rule
-     - detailed routing took clock nets above the leaf level down to Metal2 or Metal3 for more than
-       1 um at 389 places, mostly where a trunk reaches a buffer's pin (ECO touch-up); the trunk pass
-       in the flow from 2ec72bd is not in that block
-   * - whole run
-     - the last block was not built by one ``make signoff`` from a clean checkout: its ECO ran again at
-       87c9d7e on the routed database of the second run
+     - clock nets above the leaf level still run on Metal2 or Metal3 for more than 1 um, mostly where
+       a trunk reaches a buffer's pin. The rule script counts 193 places on the final database of the
+       clean run and 87 after its detailed routing. Three attempts were made: the global router's
+       clock layers, the trunk pass before detailed routing (both are in the flow), and the trunk
+       pass in the ECO, which gained 14 of 385 places on a trial and was left out (run record
+       "Clock trunks on Metal2 and Metal3").
+   * - clock skew
+     - ``clk_pix`` skew over its registers is 0.79 ns at the slow corner in the clock report of the
+       clean run, against the budget of 0.5 ns in Potoroo-SEG floorplan, clocking and power grid,
+       section Clock budget. At the fast corner it is 0.40 ns against 0.25 ns. Setup and hold pass
+       with it at every corner, and the chip sees only the insertion delay.
+   * - sign-off record
+     - the sign-off command writes its record only from a whole run that passes, and that check is
+       the one left open in the clean run. The record run, on the same build, writes it, and its
+       result is not given here.
    * - bench mutants
-     - three planted faults survive the bench: an inverted peak-map clock, ``stage2_first`` of the
-       line store's window side without a reset, and the capture enable of bank 2 held on. We argue
-       that none can change a port (runs/mutant-survivors.rst), but that is not proven.
+     - three planted faults survive the bench in the clean run: an inverted peak-map clock,
+       ``stage2_first`` of the line store's window side without a reset, and the capture enable of
+       bank 2 held on. We argue that none can change a port (run record "Mutant survivors of the
+       ECO run"), but there is no formal proof.
+   * - equivalence with the RTL
+     - the sign-off command's comparison with the RTL proves all but 36 of its 32,125 compare points
+       (bits of ``fold_blur_offset`` in the descreen filter among them). Those 36 rest on 20,000
+       random cycles, and its 64 random runs of that length found no difference (clean run).
    * - test mode in the function checks
      - equivalence, the RTL comparison and gate-level simulation run with ``scan_en`` and ``test_mode``
        low. The bench run ``test=testmode`` runs a strip with ``test_mode`` high, and scan is checked
@@ -647,16 +657,16 @@ open items that no longer fail, every failing check is one of the items below.
        chip has no way to test them (see Test)
    * - size
      - the block has 31,883 logic cells at 12 candidate periods against the planned 31,000, which
-       the sign-off command allows up to 1.5 times (second run)
+       the sign-off command allows up to 46,500 (clean run)
    * - DRC and LVS
      - the kit's deck ran with the SRAMs as black boxes, and metal density was not checked, so fill
-       and density are left to the chip (ECO run)
+       and density are left to the chip (clean run)
    * - IR drop and power
      - static only, with every TopMetal1 pin held at the supply, and with the SRAMs' power taken from
-       the kit's Liberty (see Supplies)
+       the kit's Liberty, so both are estimates (see Supplies)
    * - Liberty views
      - ``make views`` times each corner with the sign-off command's extraction of that corner, and
        ``make views-check`` compares every port arc with the block's own timing on the routed
-       database within 20 ps. The models hold only the latest clock-to-output, which at the slow
-       corner is up to 75 ps later than the earliest, so a chip hold check on the pixel outputs that
-       uses the model is optimistic by that much.
+       database within 20 ps (1.8 ps at worst in the clean run). The models hold only the latest
+       clock-to-output, which at the slow corner is up to 69 ps later than the earliest in the clean
+       run, so a chip hold check on the pixel outputs that uses the model is optimistic by that much.

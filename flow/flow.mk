@@ -78,15 +78,21 @@ check-rules-stages:
 		grep -q "^MANUFACTURABILITY" $(FLOW_WORK)/logs-own/rules_$$stage.log || { failed=1; tail -5 $(FLOW_WORK)/logs-own/rules_$$stage.log; }; \
 	done; test $$failed -eq 0
 
-# The rule script on one planted fault of each rule (scripts/manufacturing_rules_faults.tcl):
-# it must fail, and count at least one violation on every rule.
+# The rule script on one planted fault of each rule (scripts/manufacturing_rules_faults.tcl): it
+# must fail, and every rule must count more than on the same database without the faults.
+RULES_CLEAN_LOG = $(FLOW_WORK)/logs-own/rules_clean.log
 RULES_FAULT_LOG = $(FLOW_WORK)/logs-own/rules_fault.log
 check-rules-fault:
 	mkdir -p $(FLOW_WORK)/logs-own
-	! DATABASE=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) scripts/manufacturing_rules_faults.tcl > $(RULES_FAULT_LOG) 2>&1
+	-$(OPENROAD) -db $(FLOW_RESULTS)/6_final.odb scripts/manufacturing_rules.tcl > $(RULES_CLEAN_LOG) 2>&1
+	grep -q "^MANUFACTURABILITY" $(RULES_CLEAN_LOG)
+	! DATABASE=$(FLOW_RESULTS)/6_final.odb RULES_CLEAN=$(RULES_CLEAN_LOG) $(OPENROAD) scripts/manufacturing_rules_faults.tcl > $(RULES_FAULT_LOG) 2>&1
 	grep "^FAULT" $(RULES_FAULT_LOG)
 	sed -n '/^rule  /,$$p' $(RULES_FAULT_LOG)
 	grep -q "^MANUFACTURABILITY FAIL" $(RULES_FAULT_LOG)
 	for rule in "clock nets above" "one site of padding" "one Metal5 track"; do \
-		grep "^$$rule" $(RULES_FAULT_LOG) | awk '{ exit !($$NF ~ /^[0-9]+$$/ && $$NF > 0) }' || { echo "no count for: $$rule"; exit 1; }; \
+		clean=$$(grep "^$$rule" $(RULES_CLEAN_LOG) | awk '{ print $$NF }'); \
+		fault=$$(grep "^$$rule" $(RULES_FAULT_LOG) | awk '{ print $$NF }'); \
+		echo "$$rule: $$clean without the faults, $$fault with them"; \
+		[[ "$$clean" =~ ^[0-9]+$$ && "$$fault" =~ ^[0-9]+$$ && $$fault -gt $$clean ]] || { echo "not caught: $$rule"; exit 1; }; \
 	done

@@ -1,22 +1,42 @@
 # Planted faults for scripts/manufacturing_rules.tcl: one violation of each rule, in memory
 # openroad -no_splash -exit scripts/manufacturing_rules_faults.tcl, with DATABASE set to a routed database
+# and RULES_CLEAN to the rule script's log on it
 #
-# The database on disk is not changed. The rule script must then fail with a count on every rule.
+# The database on disk is not changed. Every rule must then count more than in RULES_CLEAN.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# Clock layers: the wire of the clock root net becomes one Metal3 run of 20 um, away from its pins
+# Clock layers: a trunk that the rule script passed on the same database (RULES_CLEAN, its log)
+# becomes one Metal3 run of 20 um, away from its pins, so that the count grows by at least one
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+            return 1
+        }
+    }
+    return 0
+}
+set failing {}
+set log [open $::env(RULES_CLEAN)]
+while {[gets $log line] >= 0} {
+    if {[regexp {^clock: (\S+) on } $line -> name]} {
+        dict set failing $name 1
+    }
+}
+close $log
 set root ""
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [string match clknet_0_* [$net getName]] && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] eq "CLOCK" && [string match clknet_* [$net getName]] && [$net getWire] ne "NULL"
+        && ![drives_registers $net] && ![dict exists $failing [$net getName]]} {
         set root $net
         break
     }
 }
 if {$root eq ""} {
-    puts "FAULT: no routed clock root net found"
+    puts "FAULT: no clock trunk without a violation found"
     exit 2
 }
 set driver ""
