@@ -614,8 +614,11 @@ Known limits
 
 The sign-off command's verdict on the clean run at eb55b5b was SIGNOFF OPEN, with 31 checks passed
 and the record open. Its frozen and levels checks do not apply to this block.
-Of our own scripts in the same run, the rule script failed on the clock-layer rule on the final
-database and at every stage from detailed routing on, and the others passed.
+The record run, ``signoff run --record`` at cf3d2cc on the same build, wrote the record and gave
+SIGNOFF PASS.
+Of our own scripts in the clean run, the rule script failed on the clock-layer rule on the final
+database and at every stage from detailed routing on, and on four cells short of padding after
+detailed routing, which the ECO moved. The others passed.
 Every open item is among the rows below.
 
 .. list-table::
@@ -635,10 +638,6 @@ Every open item is among the rows below.
        clean run, against the budget of 0.5 ns in Potoroo-SEG floorplan, clocking and power grid,
        section Clock budget. At the fast corner it is 0.40 ns against 0.25 ns. Setup and hold pass
        with it at every corner, and the chip sees only the insertion delay.
-   * - sign-off record
-     - the sign-off command writes its record only from a whole run that passes, and that check is
-       the one left open in the clean run. The record run, on the same build, writes it, and its
-       result is not given here.
    * - bench mutants
      - three planted faults survive the bench in the clean run: an inverted peak-map clock,
        ``stage2_first`` of the line store's window side without a reset, and the capture enable of

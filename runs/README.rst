@@ -176,3 +176,13 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - not run
      - 
      - eco-relays.rst
+   * - clean run: ``make signoff`` from a clean checkout
+     - eb55b5b
+     - GDS, views, sign-off and own scripts
+     - +0.209 (-0.42 before the ECO)
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 55.7%
+     - release-1.0.rst
