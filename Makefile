@@ -144,11 +144,13 @@ include views.mk
 
 # everything from a clean checkout to GDS, then the sign-off command and our own scripts, each run whatever the others give
 # The views come first, because the sign-off command compares the rebuilt pin order with the committed one.
+# SIGNOFF_ARGS=--record makes the run write runs/signoff.csv, for a release run.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final
 	@failed=0; \
 	$(MAKE) --no-print-directory views || { failed=1; echo "=== views FAILED"; }; \
-	signoff run $(CONFIG) -j 8 || failed=1; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || failed=1; \
 	for step in scan-check check-rules check-rules-stages check-rules-fault xcheck xcheck-fault clock-report clock-report-fault utilisation views-check views-check-fault; do \
 		$(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \

@@ -411,6 +411,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
 }
+# Trunks that this route took down to Metal2 or Metal3 where the new cells went in
+set ::env(TRUNK_REPAIR_DIR) [file join [file dirname $::env(ECO_OUT)] 5_4_eco_$::env(ECO_STEP)_trunks]
+set ::env(TRUNK_REPAIR_LOG) $::env(TRUNK_REPAIR_DIR).log
+source [file join [file dirname [info script]] clock_trunk_repair.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -39,7 +39,7 @@ eco: route
 
 ECO_RUN = POTOROO_SDC=constraints/potoroo_seg.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
-$(ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
+$(ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_trunk_repair.tcl scripts/manufacturing_rules.tcl
 	mkdir -p $(FLOW_WORK)/logs-own
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -nt $< || signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_3_fillcell --out build/signoff/eco-drivers || true
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef

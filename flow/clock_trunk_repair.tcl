@@ -1,0 +1,65 @@
+# Clock trunks routed again on Metal4 and Metal5, on a routed block
+#
+# Sourced after a detailed route (the route stage's POST_DETAIL_ROUTE_TCL and the end of each
+# ECO step), with the block loaded. The rule script counts the trunks that the detailed route
+# took down to Metal2 or Metal3 more than 1 um from their pins: where a trunk's wires crossed
+# those of another net, the router ripped it up and routed it again in the signal range, and the
+# ECO's incremental route does the same where its cells go in. Here those trunks lose their
+# wires, and the detailed router routes them again with the range narrowed to Metal4 and Metal5.
+# All other nets are routed by then, so the router keeps their wires unless they take part in a
+# violation. Environment: TRUNK_REPAIR_DIR (work folder), TRUNK_REPAIR_LOG (the rule script's
+# log).
+set block [ord::get_db_block]
+set work $::env(TRUNK_REPAIR_DIR)
+file mkdir $work
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set rules [file normalize [file join [file dirname [info script]] .. scripts manufacturing_rules.tcl]]
+
+proc trunk_places {openroad rules database log} {
+    # the rule script exits 1 where it counts a place, and with any other status it did not count
+    set status [catch {exec env RULES=clock $openroad -no_splash -threads 1 -exit -db $database $rules > $log 2>@1}]
+    set names {}
+    set counted 0
+    set handle [open $log]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^clock: (\S+) on Metal[23] at} $line -> name]} {
+            dict incr names $name
+        }
+        if {[regexp {^clock nets above the leaf level on Metal4 and Metal5 .* (\d+)$} $line -> count]} {
+            set counted 1
+            set total $count
+        }
+    }
+    close $handle
+    if {!$counted || ($status && $total == 0)} {
+        utl::error FLW 890 "The rule script did not count the clock-layer rule on $database (see $log)."
+    }
+    return $names
+}
+
+write_db $work/before.odb
+set names [trunk_places $openroad $rules $work/before.odb $::env(TRUNK_REPAIR_LOG)]
+file delete $work/before.odb
+set places 0
+foreach count [dict values $names] {
+    incr places $count
+}
+utl::info FLW 891 "$places clock-layer places on [dict size $names] trunks before the repair."
+
+if {[dict size $names]} {
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
+    set trunk_route_args {-droute_end_iter 64 -verbose 1}
+    detailed_route {*}$trunk_route_args
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route {*}$trunk_route_args
+    }
+    # the flow's range again, as flow/fastroute.tcl sets it
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+}

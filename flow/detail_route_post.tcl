@@ -1,0 +1,5 @@
+# After detailed routing and its antenna repair
+# Trunks that the route took down to Metal2 or Metal3 are routed again on Metal4 and Metal5.
+set ::env(TRUNK_REPAIR_DIR) [file join $::env(OBJECTS_DIR) trunk_repair]
+set ::env(TRUNK_REPAIR_LOG) [file join $::env(LOG_DIR) 5_2_trunk_repair_rules.log]
+source [file join [file dirname [info script]] clock_trunk_repair.tcl]
