@@ -47,11 +47,18 @@ foreach count [dict values $names] {
 utl::info FLW 891 "$places clock-layer places on [dict size $names] trunks before the repair."
 
 if {[dict size $names]} {
-    foreach name [dict keys $names] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    # the rule script prints names as the database holds them
+    set found 0
+    foreach net [$block getNets] {
+        if {[dict exists $names [$net getName]]} {
+            incr found
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
+    }
+    if {$found != [dict size $names]} {
+        utl::error FLW 892 "Only $found of [dict size $names] trunks named by the rule script are in the block."
     }
     set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
     set trunk_route_args {-droute_end_iter 64 -verbose 1}
@@ -62,4 +69,10 @@ if {[dict size $names]} {
     }
     # the flow's range again, as flow/fastroute.tcl sets it
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    # Where the narrowed range left violations, the whole range mends them, and the rule script
+    # counts what that puts back on Metal2 and Metal3.
+    if {[detailed_route_num_drvs] > 0} {
+        utl::warn FLW 893 "[detailed_route_num_drvs] violations with Metal4 and Metal5 alone; routing again in the whole range."
+        detailed_route {*}$trunk_route_args
+    }
 }
