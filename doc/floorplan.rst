@@ -370,7 +370,7 @@ routed, and a rule left out is reported as not selected.
      - Applied by
      - Counted as
    * - clock nets above the leaf level on Metal4 and Metal5 only, except vias to pins
-     - the global router's clock layers (``flow/fastroute.tcl``), and from 2ec72bd the trunk pass before detailed routing (``flow/clock_layers.tcl``), which routes the trunks alone on Metal4 and Metal5 in a copy of the block and copies their wires in
+     - the global router's clock layers (``flow/fastroute.tcl``); from 2ec72bd the trunk pass before detailed routing (``flow/clock_layers.tcl``), which routes the trunks alone on Metal4 and Metal5 in a copy of the block and copies their wires in; and from f68c562 the trunk repair after the route stage and each ECO step (``flow/clock_trunk_repair.tcl``), which takes the wires off every trunk that the rule script counts and routes them again with the range narrowed to Metal4 and Metal5
      - every wire or route guide of such a net on another layer, more than 1 um from its own pins
    * - one site of padding on each side of scan flops and cells with four or more inputs
      - ``set_placement_padding`` of one site on each side before every legalisation (``flow/padding.tcl``), the clock tree stage and the route stage's antenna repair included, and the ECO's legalisation rounds
@@ -412,7 +412,7 @@ Each target makes the stages before it.
      - global routing at the adjustments of ``flow/global_route_pre.tcl``, repair, antenna repair, and one more electrical repair on the final routes (``flow/global_route_post.tcl``)
      - ``5_1_grt.odb``
    * - ``route``
-     - padding and the trunk pass (``flow/detail_route_pre.tcl``), detailed routing, antenna repair, fill cells
+     - padding and the trunk pass (``flow/detail_route_pre.tcl``), detailed routing, antenna repair, the trunk repair (``flow/detail_route_post.tcl``), fill cells
      - ``5_route.odb``
    * - ``eco``
      - ``flow/eco.tcl`` on the routed database with the sign-off command's parasitics, in two steps (below)
@@ -445,6 +445,7 @@ It also upsizes clock buffers whose sinks see more than 0.22 ns of slew, moves t
 and puts a strong buffer after each weak driver whose net the command's extraction shows over the slew or capacitance limit.
 Its second step, after a new extraction, patches the TopMetal1 strap ends over the rail stacks and repairs slew and capacitance with 10% margins, then setup with 0.1 ns of margin, then hold.
 Each step keeps the routed cells in place, except those short of their padding, legalises the new ones and routes only the nets that changed.
+Each step ends with the trunk repair, since its detailed route routes trunks again in the whole range where the new cells go in.
 
 Results
 -------
@@ -452,7 +453,7 @@ Results
 These are the figures of the first routed block, built by ``make signoff`` from a clean checkout at 6d680b5 (run record "First routed block: make signoff from a clean checkout"),
 and of the second, built with the closure flow from 904f5c8 (run record "Second routed block: the closure flow and its ECO").
 The second block's routed database then went through the ECO stage twice more, in the ECO touch-up at 87c9d7e and in the relay run at 4c096aa (run records "ECO touch-up on the second routed block" and "ECO with a relay for every far register").
-Neither rerun the route stage, so the trunk pass and the padding before detailed routing (2ec72bd) have not been through a whole run.
+Neither reran the route stage. The clean run at eb55b5b (run record "Clean run at eb55b5b and its record run") was the first whole run with the trunk pass and the padding before detailed routing.
 Slack is at the slow corner for setup and the fast corner for hold, from the sign-off command's extraction.
 
 .. list-table::
@@ -463,9 +464,11 @@ Slack is at the slow corner for setup and the fast corner for hold, from the sig
      - Second block, before its ECO
      - ECO touch-up (87c9d7e)
      - Relay run (4c096aa)
+     - Clean run (eb55b5b)
    * - utilisation over the L-shaped core, routed
      - 55.6%
      - 
+     - 55.7%
      - 55.7%
      - 55.7%
    * - global-route overflow, detailed-route violations, antenna violations
@@ -473,49 +476,58 @@ Slack is at the slow corner for setup and the fast corner for hold, from the sig
      - 0 at the first attempt, 0, 0
      - 0, 0, 0
      - route not rerun
+     - 0, 0, 0
    * - setup WNS (func)
      - -3.81 ns, 45 endpoints
      - -0.41 ns
      - +0.003 ns
      - +0.006 ns
+     - -0.42 ns before the ECO, +0.209 ns after
    * - hold WNS
      - -0.148 ns, 35 endpoints
      - -0.06 ns
      - +0.036 ns
      - +0.029 ns
+     - -0.06 ns before the ECO, +0.054 ns after
    * - ``clk_pix`` insertion delay and skew (slow corner, our clock report)
      - 3.08 ns, 1.50 ns
      - 
      - 3.07 ns, 0.97 ns
      - 3.07 ns, 0.97 ns
+     - 3.07 ns, 0.79 ns
    * - SRAM clock pins ahead of the registers (slow corner, our clock report)
      - 0.42 to 0.83 ns
      - 
      - 0.64 to 0.90 ns
      - CLOCK PASS at every corner
+     - 0.65 to 0.89 ns
    * - register clock pins over 150 ps of slew (typical corner)
      - 21, worst 398 ps
      - 
      - 1, 222 ps
      - none
+     - none, worst 105.9 ps
    * - DRC violations (the kit's deck)
      - 56
      - 
      - 0
      - not run
+     - 0
    * - static IR drop (estimate)
      - 0.83%
      - 
      - 0.95%
      - passes
+     - 0.94%
    * - manufacturability rules: clock layers, padding, reserved tracks
      - 330, 15, 0
      - 295, 17, 0
      - 389, 0, 0
      - 383, 0, 0
+     - 193, 0, 0 (87, 4, 0 after detailed routing)
 
 The IR drop is an estimate, because the sign-off command sees the SRAMs only through their abstracts and takes the block's power at the typical corner.
 The global route converged once the read path's ends were anchored, each channel row had its own control, and the route ran at the adjustments of ``flow/global_route_pre.tcl``.
 On the second block the fitted wire RC, the gates at their registers and the repair after global route brought setup before the ECO from -3.81 ns to -0.41 ns.
 The clock layers rule still fails because the detailed router reaches the trunk buffers' pins through Metal2 and Metal3, and the ECO's relays and split buffers add nets of their own (run record "Clock trunks on Metal2 and Metal3").
-The trunk pass in the route stage addresses the first cause, and a whole run with it is still to come.
+The trunk pass in the route stage cut the places after detailed routing from 295 to 87 in the clean run at eb55b5b, and the ECO's detailed route brought them back to 193.

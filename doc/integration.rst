@@ -35,7 +35,7 @@ The figures will move with the next full run, and each is kept in one table for 
      - ``make signoff FLOW_THREADS=8`` from a clean checkout: synthesis to the final stage with
        the ECO, ``make views``, the sign-off command in both modes at the three corners, and our
        scan check, rule script, clock report (``scripts/clock_report.tcl``) and view checks
-       (run record "Release 1.0: the clean run at eb55b5b and the record run")
+       (run record "Clean run at eb55b5b and its record run")
      - the block built from eb55b5b
    * - integration measurements
      - on the clean run's final database: one OpenROAD session per corner, with a script that is not

@@ -185,4 +185,4 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 0
      - 0
      - 55.7%
-     - release-1.0.rst
+     - clean-run-eb55b5b.rst

@@ -1,5 +1,5 @@
-Release 1.0: the clean run at eb55b5b and the record run
-========================================================
+Clean run at eb55b5b and its record run
+=======================================
 
 ``make signoff FLOW_THREADS=8`` ran from a clean clone at eb55b5b, with an empty build folder.
 It built the block from synthesis to the final stage, ECO included, wrote the views, ran ``signoff run`` and then our own scripts.

@@ -17,7 +17,7 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-Release 1.0 is the block that `make signoff` built from a clean checkout at eb55b5b, ECO included ([runs/release-1.0.rst](runs/release-1.0.rst)).
+Release 1.0 is the block that `make signoff` built from a clean checkout at eb55b5b, ECO included ([runs/clean-run-eb55b5b.rst](runs/clean-run-eb55b5b.rst)).
 The sign-off command passed every check in both modes at every corner, DRC and LVS included, and left only its record open.
 The record run, `signoff run --record` at cf3d2cc on the same build, wrote [runs/signoff.csv](runs/signoff.csv) and gave **SIGNOFF PASS** (31 passed; frozen, levels and record not applicable).
 Release 1.0 is tagged `v1.0`. Its commit differs from eb55b5b in documents, run records, the pending list, `runs/signoff.csv` and the rule script's fault check, and not in anything that builds the block.
