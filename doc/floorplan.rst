@@ -453,7 +453,7 @@ Results
 These are the figures of the first routed block, built by ``make signoff`` from a clean checkout at 6d680b5 (run record "First routed block: make signoff from a clean checkout"),
 and of the second, built with the closure flow from 904f5c8 (run record "Second routed block: the closure flow and its ECO").
 The second block's routed database then went through the ECO stage twice more, in the ECO touch-up at 87c9d7e and in the relay run at 4c096aa (run records "ECO touch-up on the second routed block" and "ECO with a relay for every far register").
-Neither reran the route stage. The clean run at eb55b5b (run record "Clean run at eb55b5b and its record run") was the first whole run with the trunk pass and the padding before detailed routing.
+Neither reran the route stage. The clean run at eb55b5b (run record "Clean run at eb55b5b and its record run") was the first whole run with the trunk pass and the padding before detailed routing, and the release run at f68c562 (run record "Release 1.0: make signoff from a clean checkout at f68c562") added the trunk repair after each detailed route.
 Slack is at the slow corner for setup and the fast corner for hold, from the sign-off command's extraction.
 
 .. list-table::
@@ -465,9 +465,11 @@ Slack is at the slow corner for setup and the fast corner for hold, from the sig
      - ECO touch-up (87c9d7e)
      - Relay run (4c096aa)
      - Clean run (eb55b5b)
+     - Release run (f68c562)
    * - utilisation over the L-shaped core, routed
      - 55.6%
      - 
+     - 55.7%
      - 55.7%
      - 55.7%
      - 55.7%
@@ -477,35 +479,41 @@ Slack is at the slow corner for setup and the fast corner for hold, from the sig
      - 0, 0, 0
      - route not rerun
      - 0, 0, 0
+     - 0, 0, 0
    * - setup WNS (func)
      - -3.81 ns, 45 endpoints
      - -0.41 ns
      - +0.003 ns
      - +0.006 ns
      - -0.42 ns before the ECO, +0.209 ns after
+     - -0.42 ns before the ECO, +0.047 ns after
    * - hold WNS
      - -0.148 ns, 35 endpoints
      - -0.06 ns
      - +0.036 ns
      - +0.029 ns
      - -0.06 ns before the ECO, +0.054 ns after
+     - -0.06 ns before the ECO, +0.053 ns after
    * - ``clk_pix`` insertion delay and skew (slow corner, our clock report)
      - 3.08 ns, 1.50 ns
      - 
      - 3.07 ns, 0.97 ns
      - 3.07 ns, 0.97 ns
      - 3.07 ns, 0.79 ns
+     - 3.07 ns, 0.77 ns
    * - SRAM clock pins ahead of the registers (slow corner, our clock report)
      - 0.42 to 0.83 ns
      - 
      - 0.64 to 0.90 ns
      - CLOCK PASS at every corner
      - 0.65 to 0.89 ns
+     - 0.65 to 0.90 ns
    * - register clock pins over 150 ps of slew (typical corner)
      - 21, worst 398 ps
      - 
      - 1, 222 ps
      - none
+     - none, worst 105.9 ps
      - none, worst 105.9 ps
    * - DRC violations (the kit's deck)
      - 56
@@ -513,21 +521,25 @@ Slack is at the slow corner for setup and the fast corner for hold, from the sig
      - 0
      - not run
      - 0
+     - 0
    * - static IR drop (estimate)
      - 0.83%
      - 
      - 0.95%
      - passes
      - 0.94%
+     - 0.95%
    * - manufacturability rules: clock layers, padding, reserved tracks
      - 330, 15, 0
      - 295, 17, 0
      - 389, 0, 0
      - 383, 0, 0
      - 193, 0, 0 (87, 4, 0 after detailed routing)
+     - 152, 0, 0 (63, 4, 0 after detailed routing)
 
 The IR drop is an estimate, because the sign-off command sees the SRAMs only through their abstracts and takes the block's power at the typical corner.
 The global route converged once the read path's ends were anchored, each channel row had its own control, and the route ran at the adjustments of ``flow/global_route_pre.tcl``.
 On the second block the fitted wire RC, the gates at their registers and the repair after global route brought setup before the ECO from -3.81 ns to -0.41 ns.
 The clock layers rule still fails because the detailed router reaches the trunk buffers' pins through Metal2 and Metal3, and the ECO's relays and split buffers add nets of their own (run record "Clock trunks on Metal2 and Metal3").
 The trunk pass in the route stage cut the places after detailed routing from 295 to 87 in the clean run at eb55b5b, and the ECO's detailed route brought them back to 193.
+In the release run the trunk repair took them to 63 after detailed routing and 152 on the final database; why it does not reach zero is in the same run record.

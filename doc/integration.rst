@@ -22,7 +22,11 @@ Each Liberty model is written by an OpenROAD session of its own, because one ses
 several corners would give the fast model the slow clock-to-output times.
 
 Every figure on this page comes from one of the two runs below, both on the block that the
-clean run at eb55b5b built from a clean checkout, ECO included.
+clean run at eb55b5b built from a clean checkout, ECO included, unless it names the release run.
+Release 1.0 is the block of the release run at f68c562 (run record "Release 1.0: make signoff from
+a clean checkout at f68c562"), whose views the chip takes. It differs from the clean run's block in
+the clock trunks that the trunk repair routed again after detailed routing and in the ECO that
+followed; its sign-off figures are in its run record, and this page was not measured again on it.
 The figures will move with the next full run, and each is kept in one table for that reason.
 
 .. list-table::
@@ -531,11 +535,11 @@ The product's yield review sets three rules, which the flow applies on top of th
 
    * - Rule
      - Counted by the script as
-     - Block, final database of the clean run
+     - Block, final database of the release run at f68c562
    * - clock nets above the leaf level use Metal4 and Metal5 only, except for vias to pins
      - every wire, or route guide before detailed routing, of such a net on another layer, more
        than 1 um from one of the net's own pins
-     - 193 places on 1,094 nets, all routed
+     - 152 places on 45 of 1,094 nets, all routed (193 in the clean run at eb55b5b)
    * - one placement site of padding on each side of scan flops and of cells with four or more inputs
      - every such cell with less than one site to its neighbour in the row, where fill and decap
        cells count as free
@@ -543,12 +547,13 @@ The product's yield review sets three rules, which the flow applies on top of th
    * - one Metal5 track in four, across the whole outline, is left for the chip's own routing
      - every reserved track without a blockage from the die's west edge to its east edge, and
        every Metal5 shape of ours within spacing of one
-     - 0 on 1,109 tracks and 52,866 Metal5 shapes
+     - 0 on 1,109 tracks and 52,899 Metal5 shapes
 
 After detailed routing, before the ECO, the same script counted 87 clock-layer places and 4 padding
 faults in the clean run. The padding faults were antenna diodes that the route stage's antenna
 repair had placed against padded flops, and the ECO moves them. The ECO's relays and its own
-detailed route add the other clock-layer places.
+detailed route add the other clock-layer places. In the release run the trunk repair after detailed
+routing left 63 clock-layer places, and the final database holds 152.
 
 A leaf net is one that reaches the clock pin of a register, latch or SRAM. The script walks from
 every such pin back to the clock source through buffers, inverters and clock gates, and holds
@@ -615,7 +620,8 @@ Known limits
 The sign-off command's verdict on the clean run at eb55b5b was SIGNOFF OPEN, with 31 checks passed
 and the record open. Its frozen and levels checks do not apply to this block.
 The record run, ``signoff run --record`` at cf3d2cc on the same build, wrote the record and gave
-SIGNOFF PASS.
+SIGNOFF PASS. The release run at f68c562 gave SIGNOFF PASS as well, with the record written by that
+run, and our rule script failed there on the clock-layer rule alone (152 places).
 Of our own scripts in the clean run, the rule script failed on the clock-layer rule on the final
 database and at every stage from detailed routing on, and on four cells short of padding after
 detailed routing, which the ECO moved. The others passed.
@@ -628,14 +634,15 @@ Every open item is among the rows below.
      - In plain words
    * - clock-layer rule
      - clock nets above the leaf level still run on Metal2 or Metal3 for more than 1 um, mostly where
-       a trunk reaches a buffer's pin. The rule script counts 193 places on the final database of the
-       clean run and 87 after its detailed routing. Three attempts were made: the global router's
-       clock layers, the trunk pass before detailed routing (both are in the flow), and the trunk
-       pass in the ECO, which gained 14 of 385 places on a trial and was left out (run record
+       a trunk reaches a buffer's pin. The rule script counts 152 places on 45 trunks on the final
+       database of the release run (63 after its detailed routing; 193 in the clean run at eb55b5b).
+       Four attempts were made: the global router's clock layers, the trunk pass before detailed
+       routing, the trunk repair after each detailed route (these three are in the flow), and the
+       trunk pass in the ECO, which gained 14 of 385 places on a trial and was left out (run record
        "Clock trunks on Metal2 and Metal3").
    * - clock skew
      - ``clk_pix`` skew over its registers is 0.79 ns at the slow corner in the clock report of the
-       clean run, against the budget of 0.5 ns in Potoroo-SEG floorplan, clocking and power grid,
+       clean run (0.77 ns in the release run), against the budget of 0.5 ns in Potoroo-SEG floorplan, clocking and power grid,
        section Clock budget. At the fast corner it is 0.40 ns against 0.25 ns. Setup and hold pass
        with it at every corner, and the chip sees only the insertion delay.
    * - bench mutants

@@ -186,3 +186,13 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 0
      - 55.7%
      - clean-run-eb55b5b.rst
+   * - release run: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, with the trunk repair
+     - f68c562
+     - GDS, views, sign-off with the record, and own scripts
+     - +0.047 (-0.42 before the ECO)
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 55.7%
+     - release-1.0.rst

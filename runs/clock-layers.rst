@@ -214,3 +214,51 @@ The copy holds no other net, so the trunks' new wires cross the wires already ro
 ``clknet_5_2_0_u_line_store.clk_advance`` went from 0 places to 18 and ``clknet_leaf_14_clk_pix`` from 0 to 13, both nets that the pass had routed.
 We left the change out of the flow.
 A pass that keeps the other nets' wires as blockages in the copy was not tried.
+
+The trunk repair after each detailed route
+------------------------------------------
+
+The fourth attempt went into the flow at ac91148 and f68c562 and ran in the release run (run record "Release 1.0: make signoff from a clean checkout at f68c562").
+``flow/clock_trunk_repair.tcl`` runs after the route stage's detailed route and antenna repair (``flow/detail_route_post.tcl``) and at the end of each ECO step.
+It writes the block, runs the rule script on it with ``RULES=clock``, takes the wires off every trunk that the script names, narrows the range with ``set_routing_layers -signal Metal4-Metal5`` and runs the detailed route again, which keeps the other nets' wires unless they take part in a violation.
+Where the narrowed range leaves violations, the script routes again in the whole range; that did not happen in this run.
+
+.. code-block:: text
+
+   [INFO FLW-0891] 87 clock-layer places on 46 trunks before the repair.
+   [INFO DRT-0199]   Number of violations = 0.
+   Took 572 seconds: source .../flow/detail_route_post.tcl
+   [INFO FLW-0891] 198 clock-layer places on 60 trunks before the repair.      (ECO, drivers step)
+
+On the route stage's database the rule then counted 63 places on 27 trunks, all 27 among the 46 that the repair had routed again.
+Metal2 lost 247 um and Metal3 48 um, Metal4 gained 202 um and Metal5 49 um, and 27 of the 46 trunks still ran on Metal2 or Metal3 away from their pins, which a route held to Metal4 and Metal5 does not do.
+We take it that the narrowed range did not reach the detailed router in that session, which had already routed the block five times with the flow's range; the router's source was not read on this point.
+
+We routed the 27 trunks again on a copy of that database in a session of its own, with the range narrowed before the first detailed route (four threads, not part of the flow).
+There the range held, and it held for every net that the router ripped up around the trunks as well: the route left 453, 233 and 224 violations after its first three iterations, 173 of them Metal1 spacing where pins were reached from Metal4 through a stack of vias, and its fourth iteration stood at 120 violations after 20 minutes, when it was stopped.
+
+So neither form of the repair closes the rule.
+In the flow's session the narrowed range does not apply, and in a session of its own it applies to the neighbours too, which cannot be routed there.
+What remains untried is a copy that keeps the other nets' wires as obstructions, so that only the trunks are routed, with the narrowed range, and their wires are copied back (section "The trunk pass in the ECO").
+The repair stays in the flow, since it costs no violations or antennas and gains places at every stage where it runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Clean run at eb55b5b
+     - Release run at f68c562
+   * - detailed route
+     - 87
+     - 87 before the repair, 63 on 27 trunks after
+   * - ECO, drivers step
+     - 
+     - 198 on 60 trunks before the repair
+   * - ECO, repair step
+     - 
+     - 180 on 58 trunks before the repair
+   * - final
+     - 193 on 1,094 trunks
+     - 152 on 45 of 1,094 trunks
+
+After four attempts the rule still fails, and it stays on the pending list with the release run's figure.

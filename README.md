@@ -7,7 +7,7 @@ It is one flat block, `potoroo_seg`, in IHP SG13G2 with ten kit SRAMs.
 
 ![Routed block](doc/layout.png)
 
-The block as the clean run at eb55b5b built it (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final database): SRAMs in dark grey, the notch in pink, and registers coloured by unit,
+The block as the release run at f68c562 built it (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final database): SRAMs in dark grey, the notch in pink, and registers coloured by unit,
 with the line store in blue along its two channels and the anchored crossbar registers east of the banks, the estimator in orange under the peak map, and the edge detector in light green below the notch.
 Combinational cells carry no unit's name after flat synthesis and are grey.
 
@@ -17,40 +17,43 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-Release 1.0 is the block that `make signoff` built from a clean checkout at eb55b5b, ECO included ([runs/clean-run-eb55b5b.rst](runs/clean-run-eb55b5b.rst)).
-The sign-off command passed every check in both modes at every corner, DRC and LVS included, and left only its record open.
-The record run, `signoff run --record` at cf3d2cc on the same build, wrote [runs/signoff.csv](runs/signoff.csv) and gave **SIGNOFF PASS** (31 passed; frozen, levels and record not applicable).
-Release 1.0 is tagged `v1.0`. Its commit differs from eb55b5b in documents, run records, the pending list, `runs/signoff.csv` and the rule script's fault check, and not in anything that builds the block.
-Our scan check, four-state check, clock report and view checks passed on that database.
-The block is **not signed off**, because our rule script still counts 193 places where a clock trunk runs on Metal2 or Metal3.
-Three attempts at that rule are recorded in [runs/clock-layers.rst](runs/clock-layers.rst), and the item stays in [signoff/pending](signoff/pending).
+Release 1.0 is the block that `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` built from a clean checkout at f68c562, ECO included ([runs/release-1.0.rst](runs/release-1.0.rst)).
+The sign-off command gave **SIGNOFF PASS** in both modes at every corner, DRC and LVS included (31 passed; frozen, levels and record not applicable).
+That run wrote [runs/signoff.csv](runs/signoff.csv). The release commit, tagged `v1.0`, differs from f68c562 in documents, run records, the pending list, the layout picture and `runs/signoff.csv`, and not in anything that builds the block.
+Our scan check, four-state check, clock report and view checks passed on that database, and each check's fault run failed as it should; the rule script failed on the clock-layer rule.
+The block is **not signed off**, because our rule script still counts 152 places where a clock trunk runs on Metal2 or Metal3, and the `clk_pix` skew is over its budget.
+Four attempts at the clock-layer rule are recorded in [runs/clock-layers.rst](runs/clock-layers.rst), and both items stay in [signoff/pending](signoff/pending).
 
-Every figure below comes from the clean run at eb55b5b unless its row names another run (records in [runs/](runs/README.rst)).
+Every figure below comes from the release run at f68c562 unless its row names another run (records in [runs/](runs/README.rst)).
+The clean run at eb55b5b ([runs/clean-run-eb55b5b.rst](runs/clean-run-eb55b5b.rst)) built the block without the trunk repair.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| pixel clock 118 MHz (8.474 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | setup WNS +0.209 ns, hold WNS +0.054 ns at the fast corner; before the ECO -0.42 ns and -0.06 ns | clean run, eb55b5b |
-| register clock 50 MHz, asynchronous; scan shift 25 MHz | both modes constrained and timed; the shift mode's setup slack is +17.8 ns; sdc, constrained, exceptions and crossings pass | clean run, eb55b5b |
-| one pixel per clock inside a strip (goal: at least 1,000 per 1,000 cycles) | 1,000 | signoff bench, clean run, eb55b5b |
-| latency at most 16 lines plus 40 cycles (16,424 cycles) | 13,331 cycles | signoff bench, clean run, eb55b5b |
-| about 31,000 cells with 12 to 24 candidate periods | 31,883 logic cells and 9,716 registers at 12 candidates (the size check allows 1.5 times the plan) | signoff size, clean run, eb55b5b |
-| outline 1.6:1, northeast notch of 40% by 45%, 52% starting utilisation, die at most 5,556,700 um2 | 2981.76 um by 1863.54 um (5,556,629 um2), notch 1192.80 um by 839.16 um, 51.9% at the start, 55.7% routed (our script over the L-shaped core) | clean run, eb55b5b |
-| full scan, nine chains | 8 chains of 1,204 or 1,205 registers on `clk_pix` and 1 of 81 on `clk_reg`; our shift simulation passes every chain of the final netlist | `make scan-check`, clean run, eb55b5b |
-| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC and LVS clean | clean run, eb55b5b |
-| the three manufacturability rules with zero violations on the routed block | clock layers 193 (87 after detailed routing), padding 0, reserved tracks 0 | `make check-rules` and `make check-rules-stages`, clean run, eb55b5b |
-| static IR drop within 3% per rail | 0.94% (11.3 mV), an estimate; power 73.5 mW on the workload | signoff ir and power, clean run, eb55b5b |
-| clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 3.07 ns and skew 0.79 ns at the slow corner; SRAM leads 0.65 to 0.89 ns; worst register clock slew 105.9 ps | `make clock-report` and signoff clocks, clean run, eb55b5b |
-| bench mutants: 85% of 30, 70% of 20 in control | 96.7% and 90% (29 of 30, 18 of 20) | signoff mutants, clean run, eb55b5b |
-| coverage: 90% of lines and branches | 99.6% of lines, 99.5% of branches | signoff coverage, clean run, eb55b5b |
-| no control output unknown after reset (four-state simulation) | passes; fails as it should on a design with unreset outputs | `make xcheck` and `make xcheck-fault`, clean run, eb55b5b |
-| hand-off views | GDS, LEF abstract with the notch and the chip's Metal5 tracks open, Liberty at three corners from the sign-off extraction of each, netlist, SPEF per corner, SDC, pixel-output pin order; `make views-check` passes the abstract, Liberty (20 ps) and pin order checks, and each check fails on its planted fault | `make views`, `make views-check` and `make views-check-fault`, clean run, eb55b5b |
-| SIGNOFF PASS | SIGNOFF PASS in the record run (31 passed, record written); SIGNOFF OPEN in the clean run, with 31 passed and only the record open | record run, cf3d2cc on the build of eb55b5b; clean run, eb55b5b |
+| pixel clock 118 MHz (8.474 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | setup WNS +0.047 ns, hold WNS +0.053 ns at the fast corner; before the ECO -0.42 ns and -0.06 ns | release run, f68c562 |
+| register clock 50 MHz, asynchronous; scan shift 25 MHz | both modes constrained and timed; the shift mode's setup slack is +17.8 ns; sdc, constrained, exceptions and crossings pass | release run, f68c562 |
+| one pixel per clock inside a strip (goal: at least 1,000 per 1,000 cycles) | 1,000 | signoff bench, release run, f68c562 |
+| latency at most 16 lines plus 40 cycles (16,424 cycles) | 13,331 cycles | signoff bench, release run, f68c562 |
+| about 31,000 cells with 12 to 24 candidate periods | 31,883 logic cells and 9,716 registers at 12 candidates (the size check allows 1.5 times the plan) | signoff size, release run, f68c562 |
+| outline 1.6:1, northeast notch of 40% by 45%, 52% starting utilisation, die at most 5,556,700 um2 | 2981.76 um by 1863.54 um (5,556,629 um2), notch 1192.80 um by 839.16 um, 51.9% at the start, 55.7% routed (our script over the L-shaped core) | release run, f68c562 |
+| full scan, nine chains | 8 chains of 1,204 or 1,205 registers on `clk_pix` and 1 of 81 on `clk_reg`; our shift simulation passes every chain of the final netlist | `make scan-check`, release run, f68c562 |
+| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC and LVS clean | release run, f68c562 |
+| the three manufacturability rules with zero violations on the routed block | clock layers 152 on 45 trunks (63 after detailed routing), padding 0, reserved tracks 0 | `make check-rules` and `make check-rules-stages`, release run, f68c562 |
+| static IR drop within 3% per rail | 0.95% (11.4 mV), an estimate; power 73.5 mW on the workload | signoff ir and power, release run, f68c562 |
+| clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 3.07 ns and skew 0.77 ns at the slow corner; SRAM leads 0.65 to 0.90 ns; worst register clock slew 105.9 ps | `make clock-report` and signoff clocks, release run, f68c562 |
+| bench mutants: 85% of 30, 70% of 20 in control | 96.7% and 90% (29 of 30, 18 of 20) | signoff mutants, release run, f68c562 |
+| coverage: 90% of lines and branches | 99.6% of lines, 99.5% of branches | signoff coverage, release run, f68c562 |
+| no control output unknown after reset (four-state simulation) | passes; fails as it should on a design with unreset outputs | `make xcheck` and `make xcheck-fault`, release run, f68c562 |
+| hand-off views | GDS, LEF abstract with the notch cut out and the chip's Metal5 tracks open, Liberty at three corners from the sign-off extraction of each, netlist, SPEF per corner, SDC, pixel-output pin order; `make views-check` passes the abstract, Liberty (20 ps) and pin order checks, and each check fails on its planted fault | `make views`, `make views-check` and `make views-check-fault`, release run, f68c562 |
+| SIGNOFF PASS | SIGNOFF PASS (31 passed; frozen, levels and record not applicable), in the run that wrote runs/signoff.csv | release run, f68c562 |
 
-Open items:
-- The clock-layer rule, 193 places on the final database (signoff/pending). The trunk pass cut the count after detailed routing from 295 to 87, and the ECO's detailed route adds the rest where it routes trunks again.
-- The `clk_pix` skew of 0.79 ns at the slow corner is over the 0.5 ns of the clock budget in doc/floorplan.rst. Timing passes with it.
+Open items (signoff/pending):
+- The clock-layer rule, 152 places on 45 trunks on the final database. The trunk pass before detailed routing and the trunk repair after it leave 63 after detailed routing, and the ECO's detailed route adds the rest where it routes trunks again.
+- The `clk_pix` skew of 0.77 ns at the slow corner is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.41 ns against 0.25 ns at the fast corner). Timing passes with it.
+
+Listed weaknesses:
 - Three mutant survivors, an inverted peak-map clock, the window side's `stage2_first` without a reset, and the capture enable of bank 2 held on, are argued cycle by cycle in [runs/mutant-survivors.rst](runs/mutant-survivors.rst), without a formal proof.
 - The sign-off command's RTL comparison rests 36 of its 32,125 compare points on 20,000 random cycles.
+- The figures in doc/integration.rst were measured on the clean run at eb55b5b and not again on the release block.
 
 Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the four changes since, each with its reason, the bench with its figures, coverage and mutants, the constraints of both modes,
 the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, the ECO stage, setup, hold, slew and capacitance at every corner, the RTL comparison, padding and reserved tracks, the hand-off views and their checks, and CI (`make ci`).
@@ -80,6 +83,6 @@ Verilator, Icarus Verilog, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_
 | `make views-check` | the abstract, Liberty and pin order checks of the views (`make views-check-fault` sees each fail on a planted fault) |
 | `make clock-structure` | the clock tree per clock gate: place, registers' box, levels and arrivals |
 | `make rc-compare` | the flow's wire estimates against the sign-off extraction (`make rc-compare-fault` sees it fail on the platform's values) |
-| `make signoff` | everything from a clean checkout to GDS, the views, then `signoff run` on it and our own scripts, each run whatever the others give |
+| `make signoff` | everything from a clean checkout to GDS, the views, then `signoff run` on it and our own scripts, each run whatever the others give (`SIGNOFF_ARGS=--record` makes `signoff run` write runs/signoff.csv, for a release run) |
 
 `.ci/run` installs what it needs and calls `make ci`.
