@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(FLOW_WORK) FLOORPLAN_DIR=$(FLOW_WORK)/floorplan NUM_CORES=$(FLOW_THREADS)
 OPENROAD = openroad -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place cts grt route eco final check-floorplan check-rules check-rules-stages check-rules-fault
+.PHONY: synth floorplan place cts grt route eco trunks final check-floorplan check-rules check-rules-stages check-rules-fault
 
 synth:
 	$(ORFS) synth
@@ -54,7 +54,23 @@ $(ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_trunk_re
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
-final: eco
+# Trunk stage on the routed block after the ECO (flow/trunk_stage.tcl); its result replaces
+# 5_route.odb in turn
+TRUNK_RESULT = $(FLOW_RESULTS)/5_5_trunks.odb
+TRUNK_ROUNDS ?= 4
+trunks: eco
+	$(MAKE) --no-print-directory $(TRUNK_RESULT)
+
+$(TRUNK_RESULT): $(ECO_RESULT) flow/trunk_stage.tcl flow/wire_copy.tcl flow/fastroute.tcl flow/padding.tcl \
+    scripts/manufacturing_rules.tcl
+	mkdir -p $(FLOW_WORK)/logs-own
+	$(ECO_RUN) TRUNK_IN=$< TRUNK_OUT=$@.tmp TRUNK_DIR=$(FLOW_WORK)/logs-own/5_5_trunks TRUNK_ROUNDS=$(TRUNK_ROUNDS) \
+		NUM_CORES=$(FLOW_THREADS) $(OPENROAD) flow/trunk_stage.tcl \
+		> $(FLOW_WORK)/logs-own/5_5_trunks.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_5_trunks.log; exit 1; }
+	mv $@.tmp $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+final: trunks
 	$(ORFS) finish
 
 check-floorplan: place
@@ -66,7 +82,8 @@ check-rules:
 # The rules after every stage that legalises, each run whatever the others give. Before detailed
 # routing the clock-layer rule has no routes to read and is left out by RULES.
 RULE_STAGES := 3_place:padding+tracks 4_cts:padding+tracks 5_1_grt:padding+tracks \
-	5_2_route:clock+padding+tracks 5_4_eco:clock+padding+tracks 6_final:clock+padding+tracks
+	5_2_route:clock+padding+tracks 5_4_eco:clock+padding+tracks \
+	5_5_trunks:clock+padding+tracks 6_final:clock+padding+tracks
 check-rules-stages:
 	mkdir -p $(FLOW_WORK)/logs-own
 	@failed=0; for stage in $(RULE_STAGES); do \

@@ -1,0 +1,141 @@
+# Trunk stage: clock trunks routed again on Metal4 and Metal5, after the ECO
+#
+# The route stage and each ECO step end with flow/clock_trunk_repair.tcl, which narrows the
+# layer range in the flow's own session; the narrowed range did not reach the detailed router
+# there, and the ECO's incremental routes take more trunks down to Metal2 and Metal3 (152 places
+# on the release run's ECO database). This stage works on the routed database after the ECO, in
+# rounds. Each round counts the places with the rule script, routes the trunks that it names
+# in a second OpenROAD on a copy of the block, in which every other net's wires near them are
+# obstructions and the nets themselves are gone, with the range narrowed to Metal4 and Metal5,
+# and copies their wires into the block. A detailed route in the flow's range then mends what
+# the copied wires take part in, which may rip up trunks near them and route them again in the
+# whole range, so the next round takes those. The rounds end when the rule counts no place,
+# when a round gains nothing, or after TRUNK_ROUNDS rounds.
+#
+# Environment: TRUNK_IN, TRUNK_OUT, TRUNK_DIR (work folder and logs), TRUNK_ROUNDS, FILL_CELLS,
+# NUM_CORES; in the copy, TRUNK_COPY_NAMES and TRUNK_COPY_WIRES.
+source [file join [file dirname [info script]] wire_copy.tcl]
+
+if {[info exists ::env(TRUNK_COPY_NAMES)]} {
+    # The copy, loaded with -db
+    set block [ord::get_db_block]
+    set names [open $::env(TRUNK_COPY_NAMES)]
+    set trunks {}
+    foreach name [split [string trimright [read $names] "\n"] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 895 "Trunk $name is not in the copy."
+        }
+        dict set trunks $name $net
+    }
+    close $names
+    # Windows: each trunk's pins and route guides, 10 um round
+    set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+    set windows {}
+    dict for {name net} $trunks {
+        set boxes [lmap guide [$net getGuides] {$guide getBox}]
+        foreach iterm [$net getITerms] {
+            lappend boxes [$iterm getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend boxes [$bterm getBBox]
+        }
+        lappend windows [list \
+            [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}] \
+            [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}] \
+            [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}] \
+            [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set obstructions 0
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunks [$net getName]]} {
+            continue
+        }
+        incr obstructions [wire_copy_obstruct $block $net $windows]
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    utl::info FLW 896 "$obstructions obstructions from the wires of $removed other nets round [dict size $trunks] trunks."
+    set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
+    # On the release run's ECO database the violations levelled out after six iterations (35 of
+    # 492, where a trunk's via stack meets another net's wire); the block's route mends the rest.
+    detailed_route -droute_end_iter 6 -verbose 1
+    utl::info FLW 897 "[detailed_route_num_drvs] violations after the trunks' route on the copy."
+    wire_copy_write [dict values $trunks] $::env(TRUNK_COPY_WIRES)
+    exit
+}
+
+# The rule script's trunks and places on a database. It exits 1 where it counts a place, and
+# with any other status it did not count.
+proc trunk_stage_places {rules database log} {
+    set status [catch {exec env RULES=clock openroad -no_splash -threads 1 -exit -db $database $rules > $log 2>@1}]
+    set names {}
+    set counted 0
+    set handle [open $log]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^clock: (\S+) on Metal[23] at} $line -> name]} {
+            dict incr names $name
+        }
+        if {[regexp {^clock nets above the leaf level on Metal4 and Metal5 .* (\d+)$} $line -> count]} {
+            set counted 1
+            set total $count
+        }
+    }
+    close $handle
+    if {!$counted || ($status && $total == 0)} {
+        utl::error FLW 890 "The rule script did not count the clock-layer rule on $database (see $log)."
+    }
+    return $names
+}
+
+set script [file normalize [info script]]
+set rules [file normalize [file join [file dirname $script] .. scripts manufacturing_rules.tcl]]
+set work $::env(TRUNK_DIR)
+file mkdir $work
+set threads $::env(NUM_CORES)
+
+read_db $::env(TRUNK_IN)
+set block [ord::get_db_block]
+source [file join [file dirname $script] fastroute.tcl]
+# the antenna repair legalises its diodes, with the padding of the rule
+source [file join [file dirname $script] padding.tcl]
+remove_fillers
+
+set route_args {-droute_end_iter 64 -verbose 1}
+set previous -1
+for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
+    write_db $work/round$round.odb
+    set names [trunk_stage_places $rules $work/round$round.odb $work/round$round.rules.log]
+    set places [tcl::mathop::+ 0 {*}[dict values $names]]
+    utl::info FLW 891 "Round $round: $places clock-layer places on [dict size $names] trunks."
+    if {$places == 0 || ($previous >= 0 && $places >= $previous)} {
+        file delete $work/round$round.odb
+        break
+    }
+    set previous $places
+    set handle [open $work/round$round.trunks.txt w]
+    puts $handle [join [dict keys $names] "\n"]
+    close $handle
+    exec env TRUNK_COPY_NAMES=$work/round$round.trunks.txt TRUNK_COPY_WIRES=$work/round$round.wires.tcl \
+        openroad -no_splash -threads $threads -exit -db $work/round$round.odb $script \
+        > $work/round$round.copy.log 2>@1
+    file delete $work/round$round.odb
+    set copied [wire_copy_read $block $work/round$round.wires.tcl]
+    utl::info FLW 898 "Round $round: [llength $copied] of [dict size $names] trunks routed on Metal4 and Metal5 on the copy and copied in."
+    # the flow's range mends what the copied wires take part in
+    detailed_route {*}$route_args
+    for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    if {[detailed_route_num_drvs] > 0} {
+        utl::error FLW 899 "Round $round: [detailed_route_num_drvs] routing violations left."
+    }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(TRUNK_OUT)

@@ -1,0 +1,193 @@
+# Wires between two databases of the block, and other nets' wires as obstructions
+#
+# Used by the trunk pass before the detailed route (flow/clock_layers.tcl) and by the trunk
+# repair after each detailed route (flow/clock_trunk_repair.tcl). Both route clock trunks in a
+# second OpenROAD on a copy of the block and copy the wires back. A wire is written as the
+# decoder reads it, one net a line, and the encoder writes it again in the same order.
+
+proc wire_copy_write {nets file} {
+    set decoder [odb::dbWireDecoder]
+    set out [open $file w]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set steps {}
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            switch $opcode [list \
+                $odb::dbWireDecoder_PATH {
+                    lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+                } \
+                $odb::dbWireDecoder_JUNCTION {
+                    lappend steps [list junction [$decoder getJunctionValue] [$decoder getWireType]]
+                } \
+                $odb::dbWireDecoder_SHORT {
+                    lappend steps [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+                } \
+                $odb::dbWireDecoder_VWIRE {
+                    lappend steps [list virtual [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+                } \
+                $odb::dbWireDecoder_POINT {
+                    lappend steps [list point {*}[lrange [$decoder getPoint] 0 1]]
+                } \
+                $odb::dbWireDecoder_POINT_EXT {
+                    lappend steps [list point {*}[lrange [$decoder getPoint_ext] 0 2]]
+                } \
+                $odb::dbWireDecoder_TECH_VIA {
+                    lappend steps [list tech_via [[$decoder getTechVia] getName]]
+                } \
+                $odb::dbWireDecoder_VIA {
+                    lappend steps [list via [[$decoder getVia] getName]]
+                } \
+                $odb::dbWireDecoder_RECT {
+                    # getRect returns through arguments that Tcl cannot pass, so the patch is
+                    # read from the wire's own data, which holds its four offsets from there on.
+                    set index [$decoder getJunctionId]
+                    lappend steps [list rect [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+                } \
+            ]
+        }
+        puts $out [list [$net getName] $steps]
+    }
+    close $out
+}
+
+# Replaces the wires of the nets in the file; returns the names of the nets copied
+proc wire_copy_read {block file} {
+    set tech [[$block getDb] getTech]
+    set encoder [odb::dbWireEncoder]
+    set copied {}
+    set wires [open $file]
+    while {[gets $wires line] >= 0} {
+        lassign $line name steps
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 894 "Net $name of $file is not in the block."
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $encoder begin [odb::dbWire_create $net]
+        foreach step $steps {
+            set operands [lrange $step 1 end]
+            switch [lindex $step 0] {
+                path {
+                    lassign $operands layer type
+                    $encoder newPath [$tech findLayer $layer] $type
+                }
+                junction {
+                    $encoder newPath {*}$operands
+                }
+                short {
+                    lassign $operands junction layer type
+                    $encoder newPathShort $junction [$tech findLayer $layer] $type
+                }
+                virtual {
+                    lassign $operands junction layer type
+                    $encoder newPathVirtualWire $junction [$tech findLayer $layer] $type
+                }
+                point {
+                    $encoder addPoint {*}$operands
+                }
+                tech_via {
+                    $encoder addTechVia [$tech findVia [lindex $operands 0]]
+                }
+                via {
+                    $encoder addVia [$block findVia [lindex $operands 0]]
+                }
+                rect {
+                    $encoder addRect {*}$operands
+                }
+            }
+        }
+        $encoder end
+        lappend copied $name
+    }
+    close $wires
+    return $copied
+}
+
+# Every segment and via of a net's wire that meets one of the windows (lists of x0 y0 x1 y1 in
+# database units) becomes an obstruction on its layer; returns the number made. The router
+# keeps clear of obstructions by the layer's spacing rules, as of another net's metal.
+proc wire_copy_obstruct {block net windows} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    # the wire's extent from the net's route guides and pins (Tcl cannot read the wire's own box)
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    set meets [expr {[llength $boxes] == 0}]
+    if {!$meets} {
+        set bx0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set by0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+        set bx1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+        set by1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {$bx1 >= $x0 && $bx0 <= $x1 && $by1 >= $y0 && $by0 <= $y1} {
+                set meets 1
+                break
+            }
+        }
+    }
+    if {!$meets} {
+        return 0
+    }
+    set made 0
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set point [$item cget -point]
+                set x [$point getX]
+                set y [$point getY]
+                foreach part [$via getBoxes] {
+                    odb::dbObstruction_create $block [$part getTechLayer] \
+                        [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                        [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]
+                    incr made
+                }
+            } else {
+                odb::dbObstruction_create $block [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                incr made
+            }
+        }
+    }
+    # the patches that the router adds for minimum area, which the path iterator leaves out: each
+    # lies on the layer where the decoder stands, as offsets from its last point
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            set index [$decoder getJunctionId]
+            odb::dbObstruction_create $block [$decoder getLayer] \
+                [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
+                [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]
+            incr made
+        }
+    }
+    return $made
+}
