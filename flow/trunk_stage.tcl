@@ -7,14 +7,36 @@
 # rounds. Each round counts the places with the rule script, routes the trunks that it names
 # in a second OpenROAD on a copy of the block, in which every other net's wires near them are
 # obstructions and the nets themselves are gone, with the range narrowed to Metal4 and Metal5,
-# and copies their wires into the block. A detailed route in the flow's range then mends what
-# the copied wires take part in, which may rip up trunks near them and route them again in the
+# and copies their wires into the block. Signal nets whose wires come within spacing of the
+# copied trunks lose theirs, and a detailed route in the flow's range routes them again and mends
+# what the copied wires still take part in; that may rip up trunks and route them again in the
 # whole range, so the next round takes those. The rounds end when the rule counts no place,
 # when a round gains nothing, or after TRUNK_ROUNDS rounds.
 #
 # Environment: TRUNK_IN, TRUNK_OUT, TRUNK_DIR (work folder and logs), TRUNK_ROUNDS, FILL_CELLS,
-# NUM_CORES; in the copy, TRUNK_COPY_NAMES and TRUNK_COPY_WIRES.
+# NUM_CORES; in the copy, TRUNK_COPY_NAMES, TRUNK_COPY_WIRES and TRUNK_COPY_GUIDES.
 source [file join [file dirname [info script]] wire_copy.tcl]
+
+# Windows round trunks: each trunk's pins and route guides, 10 um round
+proc trunk_stage_windows {block nets} {
+    set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+    set windows {}
+    foreach net $nets {
+        set boxes [lmap guide [$net getGuides] {$guide getBox}]
+        foreach iterm [$net getITerms] {
+            lappend boxes [$iterm getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend boxes [$bterm getBBox]
+        }
+        lappend windows [list \
+            [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}] \
+            [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}] \
+            [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}] \
+            [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]]
+    }
+    return $windows
+}
 
 if {[info exists ::env(TRUNK_COPY_NAMES)]} {
     # The copy, loaded with -db
@@ -29,22 +51,8 @@ if {[info exists ::env(TRUNK_COPY_NAMES)]} {
         dict set trunks $name $net
     }
     close $names
-    # Windows: each trunk's pins and route guides, 10 um round
-    set margin [expr {10 * [$block getDbUnitsPerMicron]}]
-    set windows {}
+    set windows [trunk_stage_windows $block [dict values $trunks]]
     dict for {name net} $trunks {
-        set boxes [lmap guide [$net getGuides] {$guide getBox}]
-        foreach iterm [$net getITerms] {
-            lappend boxes [$iterm getBBox]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend boxes [$bterm getBBox]
-        }
-        lappend windows [list \
-            [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}] \
-            [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}] \
-            [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}] \
-            [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -61,6 +69,23 @@ if {[info exists ::env(TRUNK_COPY_NAMES)]} {
     }
     utl::info FLW 896 "$obstructions obstructions from the wires of $removed other nets round [dict size $trunks] trunks."
     set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
+    # New route guides on Metal4 and Metal5, with stacks down to the pins: the detailed route
+    # follows them here, and in the block the trunks take them along, so that where the block's
+    # route rips a trunk up it routes it again along them
+    set_global_routing_layer_adjustment Metal4-Metal5 0.1
+    global_route -allow_congestion -verbose
+    set handle [open $::env(TRUNK_COPY_GUIDES) w]
+    dict for {name net} $trunks {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] \
+                [$guide isConnectedToTerm]]
+        }
+        puts $handle [list $name $guides]
+    }
+    close $handle
     # On the release run's ECO database the violations levelled out after six iterations (35 of
     # 492, where a trunk's via stack meets another net's wire); the block's route mends the rest.
     detailed_route -droute_end_iter 6 -verbose 1
@@ -121,12 +146,42 @@ for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
     puts $handle [join [dict keys $names] "\n"]
     close $handle
     exec env TRUNK_COPY_NAMES=$work/round$round.trunks.txt TRUNK_COPY_WIRES=$work/round$round.wires.tcl \
+        TRUNK_COPY_GUIDES=$work/round$round.guides.tcl \
         openroad -no_splash -threads $threads -exit -db $work/round$round.odb $script \
         > $work/round$round.copy.log 2>@1
     file delete $work/round$round.odb
     set copied [wire_copy_read $block $work/round$round.wires.tcl]
+    set tech [ord::get_db_tech]
+    set handle [open $work/round$round.guides.tcl]
+    while {[gets $handle line] >= 0} {
+        lassign $line name guides
+        set net [$block findNet $name]
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+            set box [odb::Rect]
+            $box init $x0 $y0 $x1 $y1
+            set made [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box $congested]
+            $made setIsJumper $jumper
+            $made setIsConnectedToTerm $term
+        }
+    }
+    close $handle
     utl::info FLW 898 "Round $round: [llength $copied] of [dict size $names] trunks routed on Metal4 and Metal5 on the copy and copied in."
-    # the flow's range mends what the copied wires take part in
+    # Signal nets whose wires come within 0.3 um of the copied trunks on one layer give way:
+    # they lose their wires and the detailed route routes them again around the trunks. Clock
+    # nets keep theirs. The detailed route in the flow's range then mends what is left.
+    set copied_nets [lmap name $copied {$block findNet $name}]
+    set neighbours [wire_copy_neighbours $block $copied_nets [trunk_stage_windows $block $copied_nets] \
+        [expr {[$block getDbUnitsPerMicron] * 3 / 10}]]
+    set yielded 0
+    foreach net $neighbours {
+        if {[$net getSigType] ne "CLOCK"} {
+            odb::dbWire_destroy [$net getWire]
+            incr yielded
+        }
+    }
+    utl::info FLW 900 "Round $round: $yielded signal nets near the copied trunks routed again."
     detailed_route {*}$route_args
     for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
         repair_antennas

@@ -110,15 +110,9 @@ proc wire_copy_read {block file} {
     return $copied
 }
 
-# Every segment and via of a net's wire that meets one of the windows (lists of x0 y0 x1 y1 in
-# database units) becomes an obstruction on its layer; returns the number made. The router
-# keeps clear of obstructions by the layer's spacing rules, as of another net's metal.
-proc wire_copy_obstruct {block net windows} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 0
-    }
-    # the wire's extent from the net's route guides and pins (Tcl cannot read the wire's own box)
+# Whether a net's wire may reach one of the windows (lists of x0 y0 x1 y1 in database units),
+# judged from the net's route guides and pins, since Tcl cannot read the wire's own box
+proc wire_copy_near {net windows} {
     set boxes [lmap guide [$net getGuides] {$guide getBox}]
     foreach iterm [$net getITerms] {
         lappend boxes [$iterm getBBox]
@@ -126,24 +120,26 @@ proc wire_copy_obstruct {block net windows} {
     foreach bterm [$net getBTerms] {
         lappend boxes [$bterm getBBox]
     }
-    set meets [expr {[llength $boxes] == 0}]
-    if {!$meets} {
-        set bx0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-        set by0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-        set bx1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-        set by1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-        foreach window $windows {
-            lassign $window x0 y0 x1 y1
-            if {$bx1 >= $x0 && $bx0 <= $x1 && $by1 >= $y0 && $by0 <= $y1} {
-                set meets 1
-                break
-            }
+    if {[llength $boxes] == 0} {
+        return 1
+    }
+    set bx0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set by0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set bx1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set by1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {$bx1 >= $x0 && $bx0 <= $x1 && $by1 >= $y0 && $by0 <= $y1} {
+            return 1
         }
     }
-    if {!$meets} {
-        return 0
-    }
-    set made 0
+    return 0
+}
+
+# The shapes of a net's wire as {layer x0 y0 x1 y1}, layer a dbTechLayer: segments, each layer
+# of each via, and the patches that the router adds for minimum area
+proc wire_copy_shapes {wire} {
+    set shapes {}
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set item [odb::dbWirePathShape]
@@ -160,20 +156,17 @@ proc wire_copy_obstruct {block net windows} {
                 set x [$point getX]
                 set y [$point getY]
                 foreach part [$via getBoxes] {
-                    odb::dbObstruction_create $block [$part getTechLayer] \
+                    lappend shapes [list [$part getTechLayer] \
                         [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
-                        [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]
-                    incr made
+                        [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
                 }
             } else {
-                odb::dbObstruction_create $block [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-                incr made
+                lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
     }
-    # the patches that the router adds for minimum area, which the path iterator leaves out: each
-    # lies on the layer where the decoder stands, as offsets from its last point
+    # the path iterator leaves the patches out: each lies on the layer where the decoder stands,
+    # as offsets from its last point
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
@@ -183,11 +176,86 @@ proc wire_copy_obstruct {block net windows} {
             lassign [$decoder getPoint_ext] x y
         } elseif {$opcode == $odb::dbWireDecoder_RECT} {
             set index [$decoder getJunctionId]
-            odb::dbObstruction_create $block [$decoder getLayer] \
+            lappend shapes [list [$decoder getLayer] \
                 [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
-                [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]
-            incr made
+                [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]]
         }
     }
+    return $shapes
+}
+
+# Every shape of a net's wire near the windows becomes an obstruction on its layer; returns the
+# number made. The router keeps clear of obstructions by the layer's spacing rules, as of
+# another net's metal.
+proc wire_copy_obstruct {block net windows} {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ![wire_copy_near $net $windows]} {
+        return 0
+    }
+    set made 0
+    foreach shape [wire_copy_shapes $wire] {
+        odb::dbObstruction_create $block {*}$shape
+        incr made
+    }
     return $made
+}
+
+# The nets whose wires come within a distance (database units) of the given nets' wires on one
+# layer: each given shape is binned in squares of 5 um, and the other nets' shapes near the
+# windows are looked up there. Returns those nets.
+proc wire_copy_neighbours {block nets windows distance} {
+    set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+    set given {}
+    set bins {}
+    foreach net $nets {
+        dict set given $net 1
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        foreach shape [wire_copy_shapes $wire] {
+            lassign $shape layer x0 y0 x1 y1
+            set box [list [$layer getName] [expr {$x0 - $distance}] [expr {$y0 - $distance}] \
+                [expr {$x1 + $distance}] [expr {$y1 + $distance}]]
+            for {set i [expr {[lindex $box 1] / $bin}]} {$i <= [lindex $box 3] / $bin} {incr i} {
+                for {set j [expr {[lindex $box 2] / $bin}]} {$j <= [lindex $box 4] / $bin} {incr j} {
+                    dict lappend bins "$i,$j" $box
+                }
+            }
+        }
+    }
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $given $net]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL" || ![wire_copy_near $net $windows]} {
+            continue
+        }
+        set near 0
+        foreach shape [wire_copy_shapes $wire] {
+            lassign $shape layer x0 y0 x1 y1
+            set name [$layer getName]
+            for {set i [expr {$x0 / $bin}]} {!$near && $i <= $x1 / $bin} {incr i} {
+                for {set j [expr {$y0 / $bin}]} {!$near && $j <= $y1 / $bin} {incr j} {
+                    if {![dict exists $bins "$i,$j"]} {
+                        continue
+                    }
+                    foreach box [dict get $bins "$i,$j"] {
+                        lassign $box other bx0 by0 bx1 by1
+                        if {$other eq $name && $x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+                            set near 1
+                            break
+                        }
+                    }
+                }
+            }
+            if {$near} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
 }
