@@ -117,6 +117,23 @@ proc trunk_stage_places {rules database log} {
     return $names
 }
 
+# Signal nets with a terminal that their wires do not reach
+proc trunk_stage_open {block} {
+    set open {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
+            [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        set left [wire_copy_unconnected $net]
+        if {[llength $left]} {
+            lappend open $net
+            utl::info FLW 903 "[$net getName] does not reach [join $left {, }]."
+        }
+    }
+    return $open
+}
+
 set script [file normalize [info script]]
 set rules [file normalize [file join [file dirname $script] .. scripts manufacturing_rules.tcl]]
 set work $::env(TRUNK_DIR)
@@ -189,6 +206,19 @@ for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
     }
     if {[detailed_route_num_drvs] > 0} {
         utl::error FLW 899 "Round $round: [detailed_route_num_drvs] routing violations left."
+    }
+    # Every terminal of every signal net is still reached; a net that lost one is routed afresh
+    set open [trunk_stage_open $block]
+    if {[llength $open]} {
+        utl::warn FLW 901 "Round $round: [llength $open] nets lost a terminal ([join [lmap net [lrange $open 0 9] {$net getName}] {, }]); routing them afresh."
+        foreach net $open {
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route {*}$route_args
+        set open [trunk_stage_open $block]
+        if {[llength $open] || [detailed_route_num_drvs] > 0} {
+            utl::error FLW 902 "Round $round: [llength $open] nets without a terminal and [detailed_route_num_drvs] violations after routing them afresh."
+        }
     }
 }
 filler_placement $::env(FILL_CELLS)

@@ -259,3 +259,58 @@ proc wire_copy_neighbours {block nets windows distance} {
     }
     return $found
 }
+
+# The terminals of a net that no shape of its wire touches on one of the terminal's layers:
+# instance pins by the box of their shapes, ports by their pins' boxes. A detailed
+# route that rips a net up can leave one of its terminals behind without a message (the clk_pix
+# port in a trunk-stage run at 065f087, which the sign-off LVS found open).
+proc wire_copy_unconnected {net} {
+    set wire [$net getWire]
+    set terminals {}
+    foreach iterm [$net getITerms] {
+        # the box of the pin's shapes, on each layer that the pin has shapes on
+        set box [$iterm getBBox]
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set layers {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                dict set layers [[$shape getTechLayer] getName] 1
+            }
+        }
+        foreach layer [dict keys $layers] {
+            lappend terminals [list $name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend terminals [list [$bterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set shapes [expr {$wire eq "NULL" ? {} : [wire_copy_shapes $wire]}]
+    set touched {}
+    set all {}
+    foreach terminal $terminals {
+        lassign $terminal name layer tx0 ty0 tx1 ty1
+        dict set all $name 1
+        if {[dict exists $touched $name]} {
+            continue
+        }
+        foreach shape $shapes {
+            lassign $shape shape_layer x0 y0 x1 y1
+            if {[$shape_layer getName] eq $layer && $x0 <= $tx1 && $x1 >= $tx0 && $y0 <= $ty1 && $y1 >= $ty0} {
+                dict set touched $name 1
+                break
+            }
+        }
+    }
+    set left {}
+    foreach name [dict keys $all] {
+        if {![dict exists $touched $name]} {
+            lappend left $name
+        }
+    }
+    return $left
+}
