@@ -146,6 +146,20 @@ source [file join [file dirname $script] fastroute.tcl]
 # the antenna repair legalises its diodes, with the padding of the rule
 source [file join [file dirname $script] padding.tcl]
 remove_fillers
+# The tree's root nets carry the tree builder's rule of double spacing (CTS_NDR_0). A detailed
+# route in a session of its own reads the routed block against it and finds some 200 Metal1
+# spacing violations at those nets' pins beside the rails (203 on the release run's ECO database,
+# 0 with the rule taken off), and mends them by routing the nets again in the whole range, which
+# takes trunks down to Metal2 and Metal3 again. The rule is not the kit's, and the sign-off DRC
+# passes without it, so it comes off every net here.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+utl::info FLW 904 "The non-default rule taken off $ndr_nets nets."
 
 set route_args {-droute_end_iter 64 -verbose 1}
 set previous -1
