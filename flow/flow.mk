@@ -55,7 +55,11 @@ $(ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_trunk_re
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 # Trunk stage on the routed block after the ECO (flow/trunk_stage.tcl); its result replaces
-# 5_route.odb in turn
+# 5_route.odb in turn. TRUNK_STAGE=1 puts it between the ECO and the final stage. It is left out
+# by default: on the release build it took the clock-layer rule from 152 places to 5, and hold at
+# the fast corner from +0.053 ns to -0.021 ns, which nothing after it repairs yet (run record
+# "Trunk stage on the release build").
+TRUNK_STAGE ?= 0
 TRUNK_RESULT = $(FLOW_RESULTS)/5_5_trunks.odb
 TRUNK_ROUNDS ?= 4
 trunks: eco
@@ -70,7 +74,7 @@ $(TRUNK_RESULT): $(ECO_RESULT) flow/trunk_stage.tcl flow/wire_copy.tcl flow/fast
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
-final: trunks
+final: $(if $(filter 1,$(TRUNK_STAGE)),trunks,eco)
 	$(ORFS) finish
 
 check-floorplan: place
@@ -83,7 +87,7 @@ check-rules:
 # routing the clock-layer rule has no routes to read and is left out by RULES.
 RULE_STAGES := 3_place:padding+tracks 4_cts:padding+tracks 5_1_grt:padding+tracks \
 	5_2_route:clock+padding+tracks 5_4_eco:clock+padding+tracks \
-	5_5_trunks:clock+padding+tracks 6_final:clock+padding+tracks
+	$(if $(filter 1,$(TRUNK_STAGE)),5_5_trunks:clock+padding+tracks) 6_final:clock+padding+tracks
 check-rules-stages:
 	mkdir -p $(FLOW_WORK)/logs-own
 	@failed=0; for stage in $(RULE_STAGES); do \
