@@ -10,8 +10,10 @@
 # and copies their wires into the block. Signal nets whose wires come within spacing of the
 # copied trunks lose theirs, and a detailed route in the flow's range routes them again and mends
 # what the copied wires still take part in; that may rip up trunks and route them again in the
-# whole range, so the next round takes those. The rounds end when the rule counts no place,
-# when a round gains nothing, or after TRUNK_ROUNDS rounds.
+# whole range, so the next round takes those. The rounds end when the rule counts no place, or
+# after TRUNK_ROUNDS rounds. A round may gain nothing and the next one still close the rule: on
+# the release build the rounds counted 152, 3 and 5 places, and one more round on that database
+# counted 0 after it.
 #
 # Environment: TRUNK_IN, TRUNK_OUT, TRUNK_DIR (work folder and logs), TRUNK_ROUNDS, FILL_CELLS,
 # NUM_CORES; in the copy, TRUNK_COPY_NAMES, TRUNK_COPY_WIRES and TRUNK_COPY_GUIDES.
@@ -162,17 +164,18 @@ foreach net [$block getNets] {
 utl::info FLW 904 "The non-default rule taken off $ndr_nets nets."
 
 set route_args {-droute_end_iter 64 -verbose 1}
-set previous -1
-for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
+for {set round 1} {1} {incr round} {
     write_db $work/round$round.odb
     set names [trunk_stage_places $rules $work/round$round.odb $work/round$round.rules.log]
     set places [tcl::mathop::+ 0 {*}[dict values $names]]
     utl::info FLW 891 "Round $round: $places clock-layer places on [dict size $names] trunks."
-    if {$places == 0 || ($previous >= 0 && $places >= $previous)} {
+    if {$places == 0 || $round > $::env(TRUNK_ROUNDS)} {
         file delete $work/round$round.odb
+        if {$places} {
+            utl::warn FLW 905 "$places clock-layer places left after $::env(TRUNK_ROUNDS) rounds."
+        }
         break
     }
-    set previous $places
     set handle [open $work/round$round.trunks.txt w]
     puts $handle [join [dict keys $names] "\n"]
     close $handle
