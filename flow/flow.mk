@@ -54,23 +54,45 @@ $(ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_trunk_re
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
-# Trunk stage on the routed block after the ECO (flow/trunk_stage.tcl); its result replaces
-# 5_route.odb in turn. TRUNK_STAGE=1 puts it between the ECO and the final stage. It is left out
-# by default: on the release build it took the clock-layer rule from 152 places to 5, and hold at
-# the fast corner from +0.053 ns to -0.021 ns, which nothing after it repairs yet (run record
-# "Trunk stage on the release build").
+# Trunk stage on the routed block after the ECO (flow/trunk_stage.tcl), in three steps whose
+# last result replaces 5_route.odb: the stage, the ECO's repair step again on the sign-off
+# command's extraction of the stage's database (hold), and the stage again for the trunks that
+# the repair's route touched. TRUNK_STAGE=1 puts them between the ECO and the final stage.
+# They are left out by default until a make run has shown them: on the release build the stage
+# alone took the clock-layer rule from 152 places to 5 and hold at the fast corner from
+# +0.053 ns to -0.021 ns, and the three steps run by hand on copies gave 0 places and sign-off
+# slack of +0.179 ns and +0.053 ns (run record "Trunk stage on the release build").
 TRUNK_STAGE ?= 0
 TRUNK_RESULT = $(FLOW_RESULTS)/5_5_trunks.odb
+TRUNK_HOLD_RESULT = $(FLOW_RESULTS)/5_6_trunks_hold.odb
+TRUNK_FINAL_RESULT = $(FLOW_RESULTS)/5_7_trunks.odb
 TRUNK_ROUNDS ?= 4
+TRUNK_RUN = $(ECO_RUN) TRUNK_ROUNDS=$(TRUNK_ROUNDS) NUM_CORES=$(FLOW_THREADS)
 trunks: eco
-	$(MAKE) --no-print-directory $(TRUNK_RESULT)
+	$(MAKE) --no-print-directory $(TRUNK_FINAL_RESULT)
 
 $(TRUNK_RESULT): $(ECO_RESULT) flow/trunk_stage.tcl flow/wire_copy.tcl flow/fastroute.tcl flow/padding.tcl \
     scripts/manufacturing_rules.tcl
 	mkdir -p $(FLOW_WORK)/logs-own
-	$(ECO_RUN) TRUNK_IN=$< TRUNK_OUT=$@.tmp TRUNK_DIR=$(FLOW_WORK)/logs-own/5_5_trunks TRUNK_ROUNDS=$(TRUNK_ROUNDS) \
-		NUM_CORES=$(FLOW_THREADS) $(OPENROAD) flow/trunk_stage.tcl \
+	$(TRUNK_RUN) TRUNK_IN=$< TRUNK_OUT=$@.tmp TRUNK_DIR=$(FLOW_WORK)/logs-own/5_5_trunks $(OPENROAD) flow/trunk_stage.tcl \
 		> $(FLOW_WORK)/logs-own/5_5_trunks.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_5_trunks.log; exit 1; }
+	mv $@.tmp $@
+
+# The ECO's repair step writes its trunk repair's work beside its output, so it writes into a
+# folder of its own.
+$(TRUNK_HOLD_RESULT): $(TRUNK_RESULT) flow/eco.tcl flow/clock_trunk_repair.tcl
+	mkdir -p $(FLOW_WORK)/logs-own/5_6_trunks_hold
+	-signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_5_trunks --out build/signoff/trunks-hold
+	test -s build/signoff/trunks-hold/parasitics/slow_1p08V_125C.spef -a build/signoff/trunks-hold/parasitics/slow_1p08V_125C.spef -nt $<
+	$(ECO_RUN) ECO_STEP=repair ECO_IN=$< ECO_OUT=$(FLOW_WORK)/logs-own/5_6_trunks_hold/5_6_trunks_hold.odb \
+		ECO_SPEF_DIR=build/signoff/trunks-hold/parasitics $(OPENROAD) flow/eco.tcl \
+		> $(FLOW_WORK)/logs-own/5_6_trunks_hold.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_6_trunks_hold.log; exit 1; }
+	mv $(FLOW_WORK)/logs-own/5_6_trunks_hold/5_6_trunks_hold.odb $@
+
+$(TRUNK_FINAL_RESULT): $(TRUNK_HOLD_RESULT) flow/trunk_stage.tcl flow/wire_copy.tcl flow/fastroute.tcl flow/padding.tcl \
+    scripts/manufacturing_rules.tcl
+	$(TRUNK_RUN) TRUNK_IN=$< TRUNK_OUT=$@.tmp TRUNK_DIR=$(FLOW_WORK)/logs-own/5_7_trunks $(OPENROAD) flow/trunk_stage.tcl \
+		> $(FLOW_WORK)/logs-own/5_7_trunks.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_7_trunks.log; exit 1; }
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
@@ -87,7 +109,8 @@ check-rules:
 # routing the clock-layer rule has no routes to read and is left out by RULES.
 RULE_STAGES := 3_place:padding+tracks 4_cts:padding+tracks 5_1_grt:padding+tracks \
 	5_2_route:clock+padding+tracks 5_4_eco:clock+padding+tracks \
-	$(if $(filter 1,$(TRUNK_STAGE)),5_5_trunks:clock+padding+tracks) 6_final:clock+padding+tracks
+	$(if $(filter 1,$(TRUNK_STAGE)),5_5_trunks:clock+padding+tracks 5_6_trunks_hold:clock+padding+tracks \
+	5_7_trunks:clock+padding+tracks) 6_final:clock+padding+tracks
 check-rules-stages:
 	mkdir -p $(FLOW_WORK)/logs-own
 	@failed=0; for stage in $(RULE_STAGES); do \
