@@ -196,3 +196,23 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 0
      - 55.7%
      - release-1.0.rst
+   * - trunk stage, first form, resumed after the ECO on the release build
+     - 065f087
+     - GDS, sign-off and own scripts; views failed
+     - +0.047
+     - 0
+     - -0.006 (with ``clk_pix`` open)
+     - 0
+     - 0
+     - 55.7%
+     - trunk-stage.rst
+   * - trunk stage, third form, resumed after the ECO on the release build
+     - b557421
+     - GDS, views, sign-off and own scripts
+     - +0.159
+     - 0
+     - -0.021
+     - 0
+     - 0
+     - not read
+     - trunk-stage.rst

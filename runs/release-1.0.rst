@@ -185,3 +185,13 @@ The clock-layer rule misses after four attempts, and stays on the pending list w
 The clock skew of ``clk_pix`` is over the budget of the floorplan document, and timing passes with it; it is on the pending list too.
 The block is not signed off while our rule script fails.
 
+
+The skew per clock gate
+-----------------------
+
+``scripts/clock_structure.tcl`` (``make clock-structure``) was run afterwards on this run's final database, with the sign-off command's extraction at the slow corner.
+The 0.77 ns lie between groups of gates more than inside them.
+The earliest registers hang under the gates of the estimator's tail (2.77 to 2.95 ns), the descreen filter (2.78 to 3.02 ns), the first edge-detector shift register (2.79 to 2.95 ns) and the peak detector (2.87 to 3.04 ns).
+The latest are those of the line store: its main gate (2.97 to 3.51 ns, 1,166 registers over a box of 1,548 by 903 um), channel 0's gate (3.31 to 3.53 ns), both write gates (3.46 to 3.50 ns) and bank 1's capture gate (3.45 to 3.47 ns), and the 18 registers of ``pixel_input``'s pixel gate (3.31 to 3.56 ns, the latest register of the block), whose gate stands 322 um from their centre.
+So the budget needs the early groups delayed by about 0.3 ns, or the line store's branches made shorter, and not a better tree inside any one gate.
+Neither was tried.

@@ -22,7 +22,15 @@ The sign-off command gave **SIGNOFF PASS** in both modes at every corner, DRC an
 That run wrote [runs/signoff.csv](runs/signoff.csv). The release commit, tagged `v1.0`, differs from f68c562 in documents, run records, the pending list, the layout picture and `runs/signoff.csv`, and not in anything that builds the block.
 Our scan check, four-state check, clock report and view checks passed on that database, and each check's fault run failed as it should; the rule script failed on the clock-layer rule.
 The block is **not signed off**, because our rule script still counts 152 places where a clock trunk runs on Metal2 or Metal3, and the `clk_pix` skew is over its budget.
-Four attempts at the clock-layer rule are recorded in [runs/clock-layers.rst](runs/clock-layers.rst), and both items stay in [signoff/pending](signoff/pending).
+Five attempts at the clock-layer rule are recorded in [runs/clock-layers.rst](runs/clock-layers.rst), and both items stay in [signoff/pending](signoff/pending).
+
+Since the release, the fifth attempt added a trunk stage after the ECO (`make trunks`, and `make signoff TRUNK_STAGE=1`).
+It ran on the release build at b557421, resumed after the ECO from that build's databases ([runs/trunk-stage.rst](runs/trunk-stage.rst)).
+It took the clock-layer rule from 152 places to 5, with no router violation and no open net, and a scratch run of one more round on its database counted 0.
+But hold at the fast corner fell from +0.053 ns to -0.021 ns on two endpoints, so that run's verdict was **SIGNOFF FAIL** (slack, in both modes), and no step after the stage repairs hold yet.
+Since 249a28e, `TRUNK_STAGE=1` runs three steps after the ECO: the trunk stage, the ECO's repair step on the sign-off extraction of the stage's database (for hold), and the trunk stage again.
+Run by hand on copies of that build, these steps gave 0 clock-layer places with sign-off setup slack +0.179 ns and hold +0.053 ns (parasitics and slack checks only; DRC, LVS and our scripts were not run on that result).
+No `make` run of the three steps has been read yet, so the stage is still left out of `make signoff` by default, which at this commit builds the release flow.
 
 Every figure below comes from the release run at f68c562 unless its row names another run (records in [runs/](runs/README.rst)).
 The clean run at eb55b5b ([runs/clean-run-eb55b5b.rst](runs/clean-run-eb55b5b.rst)) built the block without the trunk repair.
@@ -37,7 +45,7 @@ The clean run at eb55b5b ([runs/clean-run-eb55b5b.rst](runs/clean-run-eb55b5b.rs
 | outline 1.6:1, northeast notch of 40% by 45%, 52% starting utilisation, die at most 5,556,700 um2 | 2981.76 um by 1863.54 um (5,556,629 um2), notch 1192.80 um by 839.16 um, 51.9% at the start, 55.7% routed (our script over the L-shaped core) | release run, f68c562 |
 | full scan, nine chains | 8 chains of 1,204 or 1,205 registers on `clk_pix` and 1 of 81 on `clk_reg`; our shift simulation passes every chain of the final netlist | `make scan-check`, release run, f68c562 |
 | routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC and LVS clean | release run, f68c562 |
-| the three manufacturability rules with zero violations on the routed block | clock layers 152 on 45 trunks (63 after detailed routing), padding 0, reserved tracks 0 | `make check-rules` and `make check-rules-stages`, release run, f68c562 |
+| the three manufacturability rules with zero violations on the routed block | clock layers 152 on 45 trunks (63 after detailed routing), padding 0, reserved tracks 0; with the trunk stage, clock layers 5 on 4 trunks and hold at the fast corner -0.021 ns | `make check-rules` and `make check-rules-stages`, release run, f68c562; trunk-stage run resumed after the ECO, b557421 |
 | static IR drop within 3% per rail | 0.95% (11.4 mV), an estimate; power 73.5 mW on the workload | signoff ir and power, release run, f68c562 |
 | clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 3.07 ns and skew 0.77 ns at the slow corner; SRAM leads 0.65 to 0.90 ns; worst register clock slew 105.9 ps | `make clock-report` and signoff clocks, release run, f68c562 |
 | bench mutants: 85% of 30, 70% of 20 in control | 96.7% and 90% (29 of 30, 18 of 20) | signoff mutants, release run, f68c562 |
@@ -48,12 +56,17 @@ The clean run at eb55b5b ([runs/clean-run-eb55b5b.rst](runs/clean-run-eb55b5b.rs
 
 Open items (signoff/pending):
 - The clock-layer rule, 152 places on 45 trunks on the final database. The trunk pass before detailed routing and the trunk repair after it leave 63 after detailed routing, and the ECO's detailed route adds the rest where it routes trunks again.
+  The trunk stage brings the release build to 5 (0 after one more round), at the cost of hold at the fast corner; the three steps of `TRUNK_STAGE=1` closed both by hand on copies, and a clean run with them has still to show it.
 - The `clk_pix` skew of 0.77 ns at the slow corner is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.41 ns against 0.25 ns at the fast corner). Timing passes with it.
+  The spread lies between groups of clock gates: the estimator's tail, the descreen filter and the edge detector are early, the line store and `pixel_input`'s pixel gate late (section "The skew per clock gate" of the release record).
 
 Listed weaknesses:
 - Three mutant survivors, an inverted peak-map clock, the window side's `stage2_first` without a reset, and the capture enable of bank 2 held on, are argued cycle by cycle in [runs/mutant-survivors.rst](runs/mutant-survivors.rst), without a formal proof.
 - The sign-off command's RTL comparison rests 36 of its 32,125 compare points on 20,000 random cycles.
 - The figures in doc/integration.rst were measured on the clean run at eb55b5b and not again on the release block.
+- The trunk stage's two runs are not clean runs: each resumed the release run's build after the ECO, whose inputs are byte for byte those of f68c562, and no stage before the trunk stage was run again to show it.
+- `flow/wire_copy.tcl` repeats the wire copy of `flow/clock_layers.tcl`, and `flow/trunk_stage.tcl` the rule script's parse of `flow/clock_trunk_repair.tcl` (`duplicates`), so that the route and ECO stages' inputs stayed those of the release build for the resumed runs; they are to be merged when those stages are next built.
+- The trunk stage takes the tree builder's rule of double spacing off the trunks, and its routes on the trunks hold only the kit's spacing. Whether that rule also makes the route stage take trunks down to Metal2 and Metal3 was not tested.
 
 Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the four changes since, each with its reason, the bench with its figures, coverage and mutants, the constraints of both modes,
 the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, the ECO stage, setup, hold, slew and capacitance at every corner, the RTL comparison, padding and reserved tracks, the hand-off views and their checks, and CI (`make ci`).
@@ -70,7 +83,7 @@ Verilator, Icarus Verilog, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_
 | `make bench` | signoff's bench on the RTL |
 | `make model-check` | the reference model's self-test |
 | `make vectors` | regenerates the bench data in tests/cases from the model |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each saving its database under build/flow/results |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `trunks`, `final` | the flow stages, each saving its database under build/flow/results (`eco` repairs the routed block with the sign-off extraction, `trunks` routes clock trunks that run on Metal2 or Metal3 again on Metal4 and Metal5) |
 | `make xcheck` | four-state simulation in Icarus: no control output is unknown after reset |
 | `make check-floorplan` | holds the placed database and the flow's settings to the floorplan and scan targets |
 | `make check-rules` | the three manufacturability rules on the final database, each with its violation count |
