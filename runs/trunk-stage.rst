@@ -63,7 +63,7 @@ The run went on through the final stage, the views and ``signoff run``:
    SIGNOFF FAIL potoroo_seg (not signed off): 31 passed; failed: slack
 
 Setup at the slow corner was +0.159 ns, DRC (4,617 s) and LVS passed, the wire length was 2,960,800 um and the power 73.54 mW.
-Hold missed in both modes on the same two endpoints, a shift register of the line store whose clock the stage's new trunk routes had moved.
+Hold missed in both modes on the same two endpoints, in a shift register of the line store; the cause was not traced further, since the ECO's repair step mended it (below).
 Our own scripts (rule script per stage, clock report, scan and four-state checks) were still running when the machine stopped, and their results were not read; the utilisation of this run is not known for that reason.
 
 Scratch runs on this run's database
