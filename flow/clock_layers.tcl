@@ -6,7 +6,7 @@
 # wires in before the flow's detailed route, which keeps routed nets that take part in no
 # violation.
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
+source [file join [file dirname [info script]] wire_copy.tcl]
 
 if {[info exists ::env(CLOCK_TRUNKS)]} {
     # Trunks alone, on the copy
@@ -24,54 +24,7 @@ if {[info exists ::env(CLOCK_TRUNKS)]} {
     set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
     detailed_route -droute_end_iter 20 -verbose 1
 
-    # Wires as the decoder reads them
-    set decoder [odb::dbWireDecoder]
-    set out [open $::env(CLOCK_TRUNK_WIRES) w]
-    dict for {name net} $trunks {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        set steps {}
-        $decoder begin $wire
-        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            switch $opcode [list \
-                $odb::dbWireDecoder_PATH {
-                    lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]]
-                } \
-                $odb::dbWireDecoder_JUNCTION {
-                    lappend steps [list junction [$decoder getJunctionValue] [$decoder getWireType]]
-                } \
-                $odb::dbWireDecoder_SHORT {
-                    lappend steps [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
-                } \
-                $odb::dbWireDecoder_VWIRE {
-                    lappend steps [list virtual [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
-                } \
-                $odb::dbWireDecoder_POINT {
-                    lappend steps [list point {*}[lrange [$decoder getPoint] 0 1]]
-                } \
-                $odb::dbWireDecoder_POINT_EXT {
-                    lappend steps [list point {*}[lrange [$decoder getPoint_ext] 0 2]]
-                } \
-                $odb::dbWireDecoder_TECH_VIA {
-                    lappend steps [list tech_via [[$decoder getTechVia] getName]]
-                } \
-                $odb::dbWireDecoder_VIA {
-                    lappend steps [list via [[$decoder getVia] getName]]
-                } \
-                $odb::dbWireDecoder_RECT {
-                    # getRect returns through arguments that Tcl cannot pass, so the patch is
-                    # read from the wire's own data, which holds its four offsets from there on.
-                    set index [$decoder getJunctionId]
-                    lappend steps [list rect [$wire getData $index] [$wire getData [expr {$index + 1}]] \
-                        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
-                } \
-            ]
-        }
-        puts $out [list $name $steps]
-    }
-    close $out
+    wire_copy_write [dict values $trunks] $::env(CLOCK_TRUNK_WIRES)
     exit
 }
 
@@ -118,50 +71,5 @@ exec env CLOCK_TRUNKS=$work/trunks.txt CLOCK_TRUNK_WIRES=$work/wires.tcl $::env(
     > $::env(LOG_DIR)/5_2_clock_trunks.log 2>@1
 
 # Their wires into the block
-set encoder [odb::dbWireEncoder]
-set copied 0
-set wires [open $work/wires.tcl]
-while {[gets $wires line] >= 0} {
-    lassign $line name steps
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    $encoder begin [odb::dbWire_create $net]
-    foreach step $steps {
-        set operands [lrange $step 1 end]
-        switch [lindex $step 0] {
-            path {
-                lassign $operands layer type
-                $encoder newPath [$tech findLayer $layer] $type
-            }
-            junction {
-                $encoder newPath {*}$operands
-            }
-            short {
-                lassign $operands junction layer type
-                $encoder newPathShort $junction [$tech findLayer $layer] $type
-            }
-            virtual {
-                lassign $operands junction layer type
-                $encoder newPathVirtualWire $junction [$tech findLayer $layer] $type
-            }
-            point {
-                $encoder addPoint {*}$operands
-            }
-            tech_via {
-                $encoder addTechVia [$tech findVia [lindex $operands 0]]
-            }
-            via {
-                $encoder addVia [$block findVia [lindex $operands 0]]
-            }
-            rect {
-                $encoder addRect {*}$operands
-            }
-        }
-    }
-    $encoder end
-    incr copied
-}
-close $wires
+set copied [llength [wire_copy_read $block $work/wires.tcl]]
 utl::info FLW 881 "$copied of [llength $trunks] clock trunks routed on Metal4 and Metal5 alone."

@@ -14,28 +14,7 @@ set work $::env(TRUNK_REPAIR_DIR)
 file mkdir $work
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
 set rules [file normalize [file join [file dirname [info script]] .. scripts manufacturing_rules.tcl]]
-
-proc trunk_places {openroad rules database log} {
-    # the rule script exits 1 where it counts a place, and with any other status it did not count
-    set status [catch {exec env RULES=clock $openroad -no_splash -threads 1 -exit -db $database $rules > $log 2>@1}]
-    set names {}
-    set counted 0
-    set handle [open $log]
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^clock: (\S+) on Metal[23] at} $line -> name]} {
-            dict incr names $name
-        }
-        if {[regexp {^clock nets above the leaf level on Metal4 and Metal5 .* (\d+)$} $line -> count]} {
-            set counted 1
-            set total $count
-        }
-    }
-    close $handle
-    if {!$counted || ($status && $total == 0)} {
-        utl::error FLW 890 "The rule script did not count the clock-layer rule on $database (see $log)."
-    }
-    return $names
-}
+source [file join [file dirname [info script]] wire_copy.tcl]
 
 write_db $work/before.odb
 set names [trunk_places $openroad $rules $work/before.odb $::env(TRUNK_REPAIR_LOG)]

@@ -339,66 +339,16 @@ utl::info FLW 866 "$patches TopMetal1 strap ends patched over their rail stacks.
 # Legalise, then route what changed
 source [file join [file dirname [info script]] padding.tcl]
 
-# Cells short of the rule's padding and their neighbours
-proc short_of_padding {block site_width} {
-    set by_row [dict create]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isCore] || ![$inst isPlaced] || [string match "sg13g2_fill*" [$master getName]]} {
-            continue
-        }
-        set inputs 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-                incr inputs
-            }
-        }
-        set box [$inst getBBox]
-        dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [expr {$inputs >= 4}] $inst]
-    }
-    set short [dict create]
-    dict for {y cells} $by_row {
-        set cells [lsort -integer -index 0 $cells]
-        for {set index 1} {$index < [llength $cells]} {incr index} {
-            lassign [lindex $cells $index-1] left_x0 left_x1 left_padded left_inst
-            lassign [lindex $cells $index] x0 x1 padded inst
-            if {($padded || $left_padded) && $x0 - $left_x1 < $site_width} {
-                dict set short $inst 1
-                dict set short $left_inst 1
-            }
-        }
-    }
-    return $short
-}
-
-# Legalisation moves only new and resized cells and those short of their padding. Cells that
-# the placer puts beside a locked padded cell can end up short, so it runs again on those.
+# Legalisation moves only new and resized cells and those short of their padding.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set loosen [short_of_padding $block $site_width]
-utl::info FLW 868 "[dict size $loosen] cells short of their padding move in legalisation."
-for {set round 0} {$round < 4} {incr round} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $routed_master $inst] && [dict get $routed_master $inst] eq [$inst getMaster]
-            && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $loosen $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    set loosen [short_of_padding $block $site_width]
-    utl::info FLW 869 "Legalisation round [expr {$round + 1}]: [dict size $loosen] cells short of their padding."
-    if {![dict size $loosen]} {
-        break
-    }
-    # the next round moves those cells whatever they were
-    foreach inst [dict keys $loosen] {
-        dict unset routed_master $inst
+set moving [short_of_padding $block $site_width]
+utl::info FLW 868 "[dict size $moving] cells short of their padding move in legalisation."
+foreach inst [$block getInsts] {
+    if {![dict exists $routed_master $inst] || [dict get $routed_master $inst] ne [$inst getMaster]} {
+        dict set moving $inst 1
     }
 }
+legalise_with_padding $block $moving 869
 # Padding is held by the rule script, which counts fill as free space, so only this check of the
 # legalised cells, before fill, is reported here.
 if {[catch {check_placement -verbose} message]} {

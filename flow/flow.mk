@@ -39,7 +39,7 @@ eco: route
 
 ECO_RUN = POTOROO_SDC=constraints/potoroo_seg.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
-$(ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_trunk_repair.tcl scripts/manufacturing_rules.tcl
+$(ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/padding.tcl flow/clock_trunk_repair.tcl flow/wire_copy.tcl scripts/manufacturing_rules.tcl
 	mkdir -p $(FLOW_WORK)/logs-own
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -nt $< || signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_3_fillcell --out build/signoff/eco-drivers || true
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef
@@ -57,12 +57,13 @@ $(ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_trunk_re
 # Trunk stage on the routed block after the ECO (flow/trunk_stage.tcl), in three steps whose
 # last result replaces 5_route.odb: the stage, the ECO's repair step again on the sign-off
 # command's extraction of the stage's database (hold), and the stage again for the trunks that
-# the repair's route touched. TRUNK_STAGE=1 puts them between the ECO and the final stage.
-# They are left out by default until a make run has shown them: on the release build the stage
-# alone took the clock-layer rule from 152 places to 5 and hold at the fast corner from
-# +0.053 ns to -0.021 ns, and the three steps run by hand on copies gave 0 places and sign-off
-# slack of +0.179 ns and +0.053 ns (run record "Trunk stage on the release build").
-TRUNK_STAGE ?= 0
+# the repair's route touched. They run between the ECO and the final stage unless TRUNK_STAGE=0.
+# On the release build the stage alone took the clock-layer rule from 152 places to 5 and hold at
+# the fast corner from +0.053 ns to -0.021 ns, and the three steps run by hand on copies gave 0
+# places and sign-off slack of +0.179 ns and +0.053 ns (run record "Trunk stage on the release
+# build"). Since the route stage takes the tree builder's rule of double spacing off, the stage
+# is expected to find few or no places; it stays as the check and repair of the routed trunks.
+TRUNK_STAGE ?= 1
 TRUNK_RESULT = $(FLOW_RESULTS)/5_5_trunks.odb
 TRUNK_HOLD_RESULT = $(FLOW_RESULTS)/5_6_trunks_hold.odb
 TRUNK_FINAL_RESULT = $(FLOW_RESULTS)/5_7_trunks.odb
@@ -80,7 +81,7 @@ $(TRUNK_RESULT): $(ECO_RESULT) flow/trunk_stage.tcl flow/wire_copy.tcl flow/fast
 
 # The ECO's repair step writes its trunk repair's work beside its output, so it writes into a
 # folder of its own.
-$(TRUNK_HOLD_RESULT): $(TRUNK_RESULT) flow/eco.tcl flow/clock_trunk_repair.tcl
+$(TRUNK_HOLD_RESULT): $(TRUNK_RESULT) flow/eco.tcl flow/padding.tcl flow/clock_trunk_repair.tcl flow/wire_copy.tcl
 	mkdir -p $(FLOW_WORK)/logs-own/5_6_trunks_hold
 	-signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_5_trunks --out build/signoff/trunks-hold
 	test -s build/signoff/trunks-hold/parasitics/slow_1p08V_125C.spef -a build/signoff/trunks-hold/parasitics/slow_1p08V_125C.spef -nt $<

@@ -96,28 +96,6 @@ if {[info exists ::env(TRUNK_COPY_NAMES)]} {
     exit
 }
 
-# The rule script's trunks and places on a database. It exits 1 where it counts a place, and
-# with any other status it did not count.
-proc trunk_stage_places {rules database log} {
-    set status [catch {exec env RULES=clock openroad -no_splash -threads 1 -exit -db $database $rules > $log 2>@1}]
-    set names {}
-    set counted 0
-    set handle [open $log]
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^clock: (\S+) on Metal[23] at} $line -> name]} {
-            dict incr names $name
-        }
-        if {[regexp {^clock nets above the leaf level on Metal4 and Metal5 .* (\d+)$} $line -> count]} {
-            set counted 1
-            set total $count
-        }
-    }
-    close $handle
-    if {!$counted || ($status && $total == 0)} {
-        utl::error FLW 890 "The rule script did not count the clock-layer rule on $database (see $log)."
-    }
-    return $names
-}
 
 # Signal nets with a terminal that their wires do not reach
 proc trunk_stage_open {block} {
@@ -148,25 +126,14 @@ source [file join [file dirname $script] fastroute.tcl]
 # the antenna repair legalises its diodes, with the padding of the rule
 source [file join [file dirname $script] padding.tcl]
 remove_fillers
-# The tree's root nets carry the tree builder's rule of double spacing (CTS_NDR_0). A detailed
-# route in a session of its own reads the routed block against it and finds some 200 Metal1
-# spacing violations at those nets' pins beside the rails (203 on the release run's ECO database,
-# 0 with the rule taken off), and mends them by routing the nets again in the whole range, which
-# takes trunks down to Metal2 and Metal3 again. The rule is not the kit's, and the sign-off DRC
-# passes without it, so it comes off every net here.
-set ndr_nets 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ndr_nets
-    }
-}
-utl::info FLW 904 "The non-default rule taken off $ndr_nets nets."
+# The tree builder's rule of double spacing is off every net from the route stage on
+# (flow/detail_route_pre.tcl): a detailed route in a session of its own read the release run's
+# ECO database against it and ripped up trunks at 203 Metal1 spacing violations beside the rails.
 
 set route_args {-droute_end_iter 64 -verbose 1}
 for {set round 1} {1} {incr round} {
     write_db $work/round$round.odb
-    set names [trunk_stage_places $rules $work/round$round.odb $work/round$round.rules.log]
+    set names [trunk_places openroad $rules $work/round$round.odb $work/round$round.rules.log]
     set places [tcl::mathop::+ 0 {*}[dict values $names]]
     utl::info FLW 891 "Round $round: $places clock-layer places on [dict size $names] trunks."
     if {$places == 0 || $round > $::env(TRUNK_ROUNDS)} {

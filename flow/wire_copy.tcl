@@ -1,9 +1,10 @@
 # Wires between two databases of the block, and other nets' wires as obstructions
 #
-# Used by the trunk pass before the detailed route (flow/clock_layers.tcl) and by the trunk
-# repair after each detailed route (flow/clock_trunk_repair.tcl). Both route clock trunks in a
-# second OpenROAD on a copy of the block and copy the wires back. A wire is written as the
-# decoder reads it, one net a line, and the encoder writes it again in the same order.
+# Used by the trunk pass before the detailed route (flow/clock_layers.tcl), the trunk repair
+# after each detailed route (flow/clock_trunk_repair.tcl) and the trunk stage after the ECO
+# (flow/trunk_stage.tcl). The pass and the stage route clock trunks in a second OpenROAD on a
+# copy of the block and copy the wires back. A wire is written as the decoder reads it, one net a
+# line, and the encoder writes it again in the same order.
 
 proc wire_copy_write {nets file} {
     set decoder [odb::dbWireDecoder]
@@ -313,4 +314,28 @@ proc wire_copy_unconnected {net} {
         }
     }
     return $left
+}
+
+# The rule script's trunks and places on a database, as a dictionary of net name and count.
+# The script exits 1 where it counts a place, and with any other status it did not count.
+proc trunk_places {openroad rules database log} {
+    # the rule script exits 1 where it counts a place, and with any other status it did not count
+    set status [catch {exec env RULES=clock $openroad -no_splash -threads 1 -exit -db $database $rules > $log 2>@1}]
+    set names {}
+    set counted 0
+    set handle [open $log]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^clock: (\S+) on Metal[23] at} $line -> name]} {
+            dict incr names $name
+        }
+        if {[regexp {^clock nets above the leaf level on Metal4 and Metal5 .* (\d+)$} $line -> count]} {
+            set counted 1
+            set total $count
+        }
+    }
+    close $handle
+    if {!$counted || ($status && $total == 0)} {
+        utl::error FLW 890 "The rule script did not count the clock-layer rule on $database (see $log)."
+    }
+    return $names
 }
