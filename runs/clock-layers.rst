@@ -312,3 +312,36 @@ What is left after the third form are pin connections.
 After its second round the three places of the first round stood where they were: on ``clknet_3_3_1_u_line_store.g_channel[0].u_gate.gated_clk`` a Metal2 and Metal3 step of 1.7 um beside the A pin of ``clkbuf_leaf_0`` (0.5 um past the rule's 1 um), on ``delaynet_102_clk_pix`` a Metal2 and Metal3 piece that starts 16 um from the nearest pin, and on ``eco_clock_split_net_1``, which joins five clock buffers within 20 um of each other, a route wholly on Metal2 and Metal3 that the copy did not replace.
 The second round's route added two places on ``clknet_3_1_0_u_line_store.g_bank[3].clk_capture``, so the stage stopped after it with five places on four trunks.
 Not tried: more rounds past one without gain, keeping the best round's database, and the trunks' own pin access points.
+
+The rule of double spacing
+--------------------------
+
+The question left open above was tested at the route stage.
+The route stage of the run at 249a28e (``make signoff FLOW_THREADS=8``, a clean run, record still open when this was written) was run again outside ``make``, in a folder of its own at six threads, from that run's global route database (``5_1_grt.odb``, copied), with one change: ``flow/detail_route_pre.tcl`` took the rule off every net before the trunk pass and the detailed route (225 nets).
+Its log and the rule script on its database, against the same stage of the run at 249a28e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route stage
+     - The run at 249a28e
+     - Rule taken off first
+   * - trunk pass before the route
+     - 1,068 of 1,068 trunks on Metal4 and Metal5
+     - the same
+   * - clock-layer places before the trunk repair
+     - 87 on 46 trunks
+     - 8 on 5 trunks
+   * - the rule script on the stage's database (clock layers, padding, reserved tracks)
+     - not run on this run's database; 63, 4 and 0 in the release run at f68c562, whose route stage was the same
+     - 0, 10 and 0
+   * - time
+     - 30 minutes at eight threads
+     - 31 minutes at six threads
+
+So the rule of double spacing is the cause at the route stage as well: without it the detailed route keeps the trunks that the trunk pass laid on Metal4 and Metal5, and the trunk repair mends the few that it moves.
+The ten padding places are the antenna repair's diodes against padded cells.
+``flow/route_padding.tcl`` was then run on a copy of that database, in a session of its own: it found 21 cells short of their padding (each place names two), one legalisation round with every other cell locked left none, 11 cells moved and 9 nets were routed again, the detailed route converged to 0 violations with no antenna violation, and the rule script then counted 0, 0 and 0 (MANUFACTURABILITY PASS).
+
+Both went into the route stage at 6530846, and the trunk stage runs by default from that commit, as the check and repair of the trunks after the ECO.
+A clean run of 6530846 has to show them.
