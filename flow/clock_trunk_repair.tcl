@@ -55,3 +55,6 @@ if {[dict size $names]} {
         detailed_route {*}$trunk_route_args
     }
 }
+
+# The antenna repair's diodes keep no padding
+source [file join [file dirname [info script]] route_padding.tcl]

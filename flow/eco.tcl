@@ -110,6 +110,7 @@ foreach net [$block getNets] {
     }
     set relay [odb::dbInst_create $block [[$driver getInst] getMaster] "eco_clock_relay_$relocated"]
     set relay_net [odb::dbNet_create $block "eco_clock_relay_net_$relocated"]
+    $relay_net setSigType CLOCK
     $net setNonDefaultRule NULL
     [$relay findITerm A] connect $net
     [$relay findITerm X] connect $relay_net
@@ -144,9 +145,11 @@ foreach net [$block getNets] {
         expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
     }}} $sinks] [expr {[llength $sinks] / 2}] end]
     set twin [odb::dbInst_create $block $master "eco_clock_split_$buffer_index"]
-    # The new leaf net stays a signal net for the router, which stopped on it as a clock net
-    # (GRT-0183), and the split net loses the tree's non-default rule for the same reason.
+    # The new net is a clock net for the router, which then gives it Metal4 and Metal5 where it
+    # drives no register. It stopped on such a net (GRT-0183) while the tree's non-default rule
+    # was on the split net; the route stage takes that rule off every net now.
     set twin_net [odb::dbNet_create $block "eco_clock_split_net_$buffer_index"]
+    $twin_net setSigType CLOCK
     $net setNonDefaultRule NULL
     [$twin findITerm A] connect $input_net
     [$twin findITerm X] connect $twin_net

@@ -1,7 +1,8 @@
 # Padding after the route stage's antenna repair
 #
-# Sourced after the detailed route and its antenna repair, with the block loaded and the padding
-# of flow/padding.tcl set. repair_antennas places each diode by a search of its own that does not
+# Sourced after each detailed route with an antenna repair (the route stage, the trunk repair
+# after each detailed route, each round of the trunk stage), with the block loaded and the
+# padding of flow/padding.tcl set. repair_antennas places each diode by a search of its own that does not
 # read the placement padding, and put some beside padded flops: 4 cells short of their padding
 # after the route stage of the release run at f68c562 (run record "Release 1.0", section "Our
 # scripts"), which only the ECO's legalisation moved. Here the cells short of their padding move

@@ -188,6 +188,8 @@ for {set round 1} {1} {incr round} {
         repair_antennas
         detailed_route {*}$route_args
     }
+    # the antenna repair's diodes keep no padding
+    source [file join [file dirname $script] route_padding.tcl]
     if {[detailed_route_num_drvs] > 0} {
         utl::error FLW 899 "Round $round: [detailed_route_num_drvs] routing violations left."
     }
