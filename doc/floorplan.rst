@@ -370,10 +370,10 @@ routed, and a rule left out is reported as not selected.
      - Applied by
      - Counted as
    * - clock nets above the leaf level on Metal4 and Metal5 only, except vias to pins
-     - the global router's clock layers (``flow/fastroute.tcl``); from 2ec72bd the trunk pass before detailed routing (``flow/clock_layers.tcl``), which routes the trunks alone on Metal4 and Metal5 in a copy of the block and copies their wires in; and from f68c562 the trunk repair after the route stage and each ECO step (``flow/clock_trunk_repair.tcl``), which takes the wires off every trunk that the rule script counts and routes them again with the range narrowed to Metal4 and Metal5; and from b557421 the trunk stage after the ECO (``flow/trunk_stage.tcl``), which routes those trunks on Metal4 and Metal5 in a copy of the block where the other nets' wires are obstructions, copies their wires and guides in, routes the signal nets beside them again and mends the rest in the flow's range, in rounds
+     - the global router's clock layers (``flow/fastroute.tcl``); from 2ec72bd the trunk pass before detailed routing (``flow/clock_layers.tcl``), which routes the trunks alone on Metal4 and Metal5 in a copy of the block and copies their wires in; and from f68c562 the trunk repair after the route stage and each ECO step (``flow/clock_trunk_repair.tcl``), which takes the wires off every trunk that the rule script counts and routes them again with the range narrowed to Metal4 and Metal5; and from b557421 the trunk stage after the ECO (``flow/trunk_stage.tcl``), which routes those trunks on Metal4 and Metal5 in a copy of the block where the other nets' wires are obstructions, copies their wires and guides in, routes the signal nets beside them again and mends the rest in the flow's range, in rounds; from 6530846 the tree builder's rule of double spacing taken off every net before the detailed route (``flow/detail_route_pre.tcl``), which was the cause of most places at the route stage; from 19c2a02 the ECO's relay and split nets made clock nets for the router
      - every wire or route guide of such a net on another layer, more than 1 um from its own pins
    * - one site of padding on each side of scan flops and cells with four or more inputs
-     - ``set_placement_padding`` of one site on each side before every legalisation (``flow/padding.tcl``), the clock tree stage and the route stage's antenna repair included, and the ECO's legalisation rounds
+     - ``set_placement_padding`` of one site on each side before every legalisation (``flow/padding.tcl``), the clock tree stage included, and the ECO's legalisation rounds; the antenna repair places its diodes without it, so from 6530846 the cells that it leaves short move in a legalisation with every other cell locked and their nets are routed again (``flow/route_padding.tcl``), after the route stage's antenna repair, and from 19c2a02 after every detailed route with an antenna repair (the trunk repair and each round of the trunk stage)
      - every such cell with less than one site to a neighbour in its row (fill and decap count as free)
    * - one Metal5 track in four left for the chip
      - routing blockages on the reserved tracks, and the grid drawn around them
@@ -412,13 +412,13 @@ Each target makes the stages before it.
      - global routing at the adjustments of ``flow/global_route_pre.tcl``, repair, antenna repair, and one more electrical repair on the final routes (``flow/global_route_post.tcl``)
      - ``5_1_grt.odb``
    * - ``route``
-     - padding and the trunk pass (``flow/detail_route_pre.tcl``), detailed routing, antenna repair, the trunk repair (``flow/detail_route_post.tcl``), fill cells
+     - padding, the tree builder's rule of double spacing taken off, and the trunk pass (``flow/detail_route_pre.tcl``), detailed routing, antenna repair, the padding step and the trunk repair (``flow/detail_route_post.tcl``), fill cells
      - ``5_route.odb``
    * - ``eco``
      - ``flow/eco.tcl`` on the routed database with the sign-off command's parasitics, in two steps (below)
      - ``5_4_eco.odb``, which replaces ``5_route.odb``
-   * - ``trunks`` (only with ``TRUNK_STAGE=1``)
-     - ``flow/trunk_stage.tcl`` on the ECO's database: the tree builder's rule of double spacing taken off, then rounds of the trunks that the rule script counts routed on Metal4 and Metal5 in a copy, copied in with their guides, and the block routed again around them, each round ending with a check that every net still reaches all its terminals; then the ECO's repair step on the sign-off extraction of that database, and the trunk stage again
+   * - ``trunks`` (by default since 6530846; ``TRUNK_STAGE=0`` leaves it out)
+     - ``flow/trunk_stage.tcl`` on the ECO's database: rounds of the trunks that the rule script counts routed on Metal4 and Metal5 in a copy, copied in with their guides, and the block routed again around them, each round ending with a check that every net still reaches all its terminals; then the ECO's repair step on the sign-off extraction of that database, and the trunk stage again
      - ``5_5_trunks.odb``, ``5_6_trunks_hold.odb``, ``5_7_trunks.odb``, which replaces ``5_route.odb``
    * - ``final``
      - fill, extraction and reports
@@ -546,4 +546,5 @@ On the second block the fitted wire RC, the gates at their registers and the rep
 The clock layers rule still fails because the detailed router reaches the trunk buffers' pins through Metal2 and Metal3, and the ECO's relays and split buffers add nets of their own (run record "Clock trunks on Metal2 and Metal3").
 The trunk pass in the route stage cut the places after detailed routing from 295 to 87 in the clean run at eb55b5b, and the ECO's detailed route brought them back to 193.
 In the release run the trunk repair took them to 63 after detailed routing and 152 on the final database; why it does not reach zero is in the same run record.
-The trunk stage after the ECO, run on the release build at b557421, took them to 5 (a further round to 0), with hold at the fast corner at -0.021 ns on two endpoints, so ``make signoff`` runs it only with ``TRUNK_STAGE=1``, where the ECO's repair step and the stage again follow it; by hand on copies of that build those steps gave 0 places and sign-off slack of +0.179 ns and +0.053 ns, and no ``make`` run of them has been made (run record "Trunk stage on the release build").
+The trunk stage after the ECO, in three steps (the stage, the ECO's repair step on its extraction, the stage again), brought the clean run at 249a28e to 0 places on the final database, with sign-off setup slack +0.180 ns and hold +0.053 ns (run record "Clean run at 249a28e").
+The route stage's own places came from the tree builder's rule of double spacing on the trunks: with the rule taken off before the detailed route (6530846), the clean run at 6530846 counted 0 clock-layer places and 0 padding places after the route stage, but still 84 and 1 after the ECO, whose detailed routes take the nets that it makes or changes down to Metal2 and Metal3, and 1 padding place on the final database, a diode of the last trunk step's antenna repair (run record "Clean run at 6530846"); 19c2a02 addresses both and has had no clean run.

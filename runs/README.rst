@@ -216,3 +216,43 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 0
      - not read
      - trunk-stage.rst
+   * - clean run: ``make signoff TRUNK_STAGE=1 SIGNOFF_ARGS=--record``, the trunk stage in three steps
+     - 249a28e
+     - GDS, views, sign-off (lock not compared) and own scripts
+     - +0.180 (-0.42 before the ECO)
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 55.7%
+     - clean-run-249a28e.rst
+   * - route stage again without the rule of double spacing, from that run's global route database
+     - 249a28e and one change
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0 router violations
+     - 
+     - clock-layers.rst
+   * - clean run: ``make signoff SIGNOFF_ARGS=--record``, the rule of double spacing off at the route stage, the trunk stage by default
+     - 6530846
+     - GDS, views, sign-off with the record, and own scripts
+     - +0.165 (-0.41 before the ECO)
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 55.7%
+     - clean-run-6530846.rst
+   * - the ECO's drivers step at 19c2a02 on a copy of that run's ECO input
+     - 19c2a02
+     - ECO drivers step
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations
+     - 
+     - clean-run-6530846.rst

@@ -7,7 +7,7 @@ It is one flat block, `potoroo_seg`, in IHP SG13G2 with ten kit SRAMs.
 
 ![Routed block](doc/layout.png)
 
-The block as the release run at f68c562 built it (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final database): SRAMs in dark grey, the notch in pink, and registers coloured by unit,
+The block as the clean run at 6530846 built it (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final database): SRAMs in dark grey, the notch in pink, and registers coloured by unit,
 with the line store in blue along its two channels and the anchored crossbar registers east of the banks, the estimator in orange under the peak map, and the edge detector in light green below the notch.
 Combinational cells carry no unit's name after flat synthesis and are grey.
 
@@ -17,59 +17,57 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-Release 1.0 is the block that `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` built from a clean checkout at f68c562, ECO included ([runs/release-1.0.rst](runs/release-1.0.rst)).
-The sign-off command gave **SIGNOFF PASS** in both modes at every corner, DRC and LVS included (31 passed; frozen, levels and record not applicable).
-That run wrote [runs/signoff.csv](runs/signoff.csv). The release commit, tagged `v1.0`, differs from f68c562 in documents, run records, the pending list, the layout picture and `runs/signoff.csv`, and not in anything that builds the block.
-Our scan check, four-state check, clock report and view checks passed on that database, and each check's fault run failed as it should; the rule script failed on the clock-layer rule.
-The block is **not signed off**, because our rule script still counts 152 places where a clock trunk runs on Metal2 or Metal3, and the `clk_pix` skew is over its budget.
-Five attempts at the clock-layer rule are recorded in [runs/clock-layers.rst](runs/clock-layers.rst), and both items stay in [signoff/pending](signoff/pending).
+The block is **not signed off**.
+The latest clean run, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of 6530846 ([runs/clean-run-6530846.rst](runs/clean-run-6530846.rst)), got **SIGNOFF PASS** from the sign-off command in both modes at every corner, DRC, LVS and the lock included (31 passed; frozen, levels and record not applicable), and wrote [runs/signoff.csv](runs/signoff.csv).
+Our own checks on that run fail in three places:
+- the rule script counts one cell short of its padding on the final database, a diode of the last trunk step's antenna repair (clock layers 0, reserved tracks 0);
+- after the stages between the ECO and the last trunk step it counts clock-layer places (84 after the ECO) and padding places (1 after the ECO, 4 after the first trunk step); the route stage counts 0, 0 and 0;
+- our clock report puts the label map's SRAM clock 0.909 ns ahead of the registers at the slow corner, 9 ps outside the plan's 0.6 to 0.9 ns.
 
-Since the release, the fifth attempt added a trunk stage after the ECO (`make trunks`, and `make signoff TRUNK_STAGE=1`).
-It ran on the release build at b557421, resumed after the ECO from that build's databases ([runs/trunk-stage.rst](runs/trunk-stage.rst)).
-It took the clock-layer rule from 152 places to 5, with no router violation and no open net, and a scratch run of one more round on its database counted 0.
-But hold at the fast corner fell from +0.053 ns to -0.021 ns on two endpoints, so that run's verdict was **SIGNOFF FAIL** (slack, in both modes), and no step after the stage repairs hold yet.
-Since 249a28e, `TRUNK_STAGE=1` runs three steps after the ECO: the trunk stage, the ECO's repair step on the sign-off extraction of the stage's database (for hold), and the trunk stage again.
-Run by hand on copies of that build, these steps gave 0 clock-layer places with sign-off setup slack +0.179 ns and hold +0.053 ns (parasitics and slack checks only; DRC, LVS and our scripts were not run on that result).
-No `make` run of the three steps has been read yet, so the stage is still left out of `make signoff` by default, which at this commit builds the release flow.
+The clean run at 249a28e ([runs/clean-run-249a28e.rst](runs/clean-run-249a28e.rst)), with the trunk stage in three steps and the route stage of the release, also got SIGNOFF PASS (30 passed; its lock check was not applicable, since the locked limits were not laid out beside its clone), and its final database met all three rules and the clock report; but its rule script failed after the route stage (63 clock-layer places, 4 padding), the ECO and the first trunk step.
+Between the two, 6530846 found the cause of the route stage's clock-layer places, the tree builder's rule of double spacing on the trunks, and took it off before the detailed route, and it moved the route stage's antenna diodes out of the padding ([runs/clock-layers.rst](runs/clock-layers.rst), section "The rule of double spacing").
 
-Every figure below comes from the release run at f68c562 unless its row names another run (records in [runs/](runs/README.rst)).
-The clean run at eb55b5b ([runs/clean-run-eb55b5b.rst](runs/clean-run-eb55b5b.rst)) built the block without the trunk repair.
+This commit differs from 6530846 in the flow as well: since 19c2a02 the ECO's relay and split nets are clock nets for the router, and every detailed route with an antenna repair ends with the padding step.
+On copies of 6530846's databases these cut the ECO's clock-layer places before its trunk repair from 87 to 53 and left no padding place after the step; no clean run of 19c2a02 has been made, so the figures below are those of 6530846.
+Release 1.0 (tag `v1.0`) is still the release run at f68c562 ([runs/release-1.0.rst](runs/release-1.0.rst)), whose rule script counted 152 clock-layer places.
+
+Every figure below comes from the clean run at 6530846 unless its row names another run (records in [runs/](runs/README.rst)).
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| pixel clock 118 MHz (8.474 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | setup WNS +0.047 ns, hold WNS +0.053 ns at the fast corner; before the ECO -0.42 ns and -0.06 ns | release run, f68c562 |
-| register clock 50 MHz, asynchronous; scan shift 25 MHz | both modes constrained and timed; the shift mode's setup slack is +17.8 ns; sdc, constrained, exceptions and crossings pass | release run, f68c562 |
-| one pixel per clock inside a strip (goal: at least 1,000 per 1,000 cycles) | 1,000 | signoff bench, release run, f68c562 |
-| latency at most 16 lines plus 40 cycles (16,424 cycles) | 13,331 cycles | signoff bench, release run, f68c562 |
-| about 31,000 cells with 12 to 24 candidate periods | 31,883 logic cells and 9,716 registers at 12 candidates (the size check allows 1.5 times the plan) | signoff size, release run, f68c562 |
-| outline 1.6:1, northeast notch of 40% by 45%, 52% starting utilisation, die at most 5,556,700 um2 | 2981.76 um by 1863.54 um (5,556,629 um2), notch 1192.80 um by 839.16 um, 51.9% at the start, 55.7% routed (our script over the L-shaped core) | release run, f68c562 |
-| full scan, nine chains | 8 chains of 1,204 or 1,205 registers on `clk_pix` and 1 of 81 on `clk_reg`; our shift simulation passes every chain of the final netlist | `make scan-check`, release run, f68c562 |
-| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC and LVS clean | release run, f68c562 |
-| the three manufacturability rules with zero violations on the routed block | clock layers 152 on 45 trunks (63 after detailed routing), padding 0, reserved tracks 0; with the trunk stage, clock layers 5 on 4 trunks and hold at the fast corner -0.021 ns | `make check-rules` and `make check-rules-stages`, release run, f68c562; trunk-stage run resumed after the ECO, b557421 |
-| static IR drop within 3% per rail | 0.95% (11.4 mV), an estimate; power 73.5 mW on the workload | signoff ir and power, release run, f68c562 |
-| clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 3.07 ns and skew 0.77 ns at the slow corner; SRAM leads 0.65 to 0.90 ns; worst register clock slew 105.9 ps | `make clock-report` and signoff clocks, release run, f68c562 |
-| bench mutants: 85% of 30, 70% of 20 in control | 96.7% and 90% (29 of 30, 18 of 20) | signoff mutants, release run, f68c562 |
-| coverage: 90% of lines and branches | 99.6% of lines, 99.5% of branches | signoff coverage, release run, f68c562 |
-| no control output unknown after reset (four-state simulation) | passes; fails as it should on a design with unreset outputs | `make xcheck` and `make xcheck-fault`, release run, f68c562 |
-| hand-off views | GDS, LEF abstract with the notch cut out and the chip's Metal5 tracks open, Liberty at three corners from the sign-off extraction of each, netlist, SPEF per corner, SDC, pixel-output pin order; `make views-check` passes the abstract, Liberty (20 ps) and pin order checks, and each check fails on its planted fault | `make views`, `make views-check` and `make views-check-fault`, release run, f68c562 |
-| SIGNOFF PASS | SIGNOFF PASS (31 passed; frozen, levels and record not applicable), in the run that wrote runs/signoff.csv | release run, f68c562 |
+| pixel clock 118 MHz (8.474 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | setup WNS +0.165 ns, hold WNS +0.044 ns at the fast corner; before the ECO -0.41 ns and -0.08 ns | clean run, 6530846 |
+| register clock 50 MHz, asynchronous; scan shift 25 MHz | both modes constrained and timed; the shift mode's setup slack is +17.8 ns; sdc, constrained, exceptions and crossings pass | clean run, 6530846 |
+| one pixel per clock inside a strip (goal: at least 1,000 per 1,000 cycles) | 1,000 | signoff bench, clean run, 6530846 |
+| latency at most 16 lines plus 40 cycles (16,424 cycles) | 13,331 cycles | signoff bench, clean run, 6530846 |
+| about 31,000 cells with 12 to 24 candidate periods | 31,883 logic cells and 9,716 registers at 12 candidates (the size check allows 1.5 times the plan) | signoff size, clean run, 6530846 |
+| outline 1.6:1, northeast notch of 40% by 45%, 52% starting utilisation, die at most 5,556,700 um2 | 2981.76 um by 1863.54 um (5,556,629 um2), notch 1192.80 um by 839.16 um, 51.9% at the start, 55.7% routed (our script over the L-shaped core) | clean run, 6530846 |
+| full scan, nine chains | 8 chains of 1,204 or 1,205 registers on `clk_pix` and 1 of 81 on `clk_reg`; our shift simulation passes every chain of the final netlist | `make scan-check`, clean run, 6530846 |
+| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC and LVS clean | clean run, 6530846 |
+| the three manufacturability rules with zero violations on the routed block | final database: clock layers 0, padding 1, reserved tracks 0; after the route stage 0, 0, 0; after the ECO 84, 1, 0. At 249a28e: final 0, 0, 0, after the route stage 63, 4, 0 | `make check-rules` and `make check-rules-stages`, clean runs at 6530846 and 249a28e |
+| static IR drop within 3% per rail | 0.92% (11.1 mV), an estimate; power 73.6 mW on the workload | signoff ir and power, clean run, 6530846 |
+| clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 3.14 ns and skew 0.78 ns at the slow corner; SRAM leads 0.62 to 0.91 ns, the label map's 9 ps over the plan; worst register clock slew 107.5 ps | `make clock-report` and signoff clocks, clean run, 6530846 |
+| bench mutants: 85% of 30, 70% of 20 in control | 96.7% and 90% (29 of 30, 18 of 20) | signoff mutants, clean run, 6530846 |
+| coverage: 90% of lines and branches | 99.6% of lines, 99.5% of branches | signoff coverage, clean run, 6530846 |
+| no control output unknown after reset (four-state simulation) | passes; fails as it should on a design with unreset outputs | `make xcheck` and `make xcheck-fault`, clean run, 6530846 |
+| hand-off views | GDS, LEF abstract with the notch cut out and the chip's Metal5 tracks open, Liberty at three corners from the sign-off extraction of each, netlist, SPEF per corner, SDC, pixel-output pin order; `make views-check` passes the abstract, Liberty (20 ps) and pin order checks, and each check fails on its planted fault | `make views`, `make views-check` and `make views-check-fault`, clean run, 6530846 |
+| SIGNOFF PASS | SIGNOFF PASS (31 passed; frozen, levels and record not applicable), in the run that wrote runs/signoff.csv | clean run, 6530846 |
 
 Open items (signoff/pending):
-- The clock-layer rule, 152 places on 45 trunks on the final database. The trunk pass before detailed routing and the trunk repair after it leave 63 after detailed routing, and the ECO's detailed route adds the rest where it routes trunks again.
-  The trunk stage brings the release build to 5 (0 after one more round), at the cost of hold at the fast corner; the three steps of `TRUNK_STAGE=1` closed both by hand on copies, and a clean run with them has still to show it.
-- The `clk_pix` skew of 0.77 ns at the slow corner is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.41 ns against 0.25 ns at the fast corner). Timing passes with it.
-  The spread lies between groups of clock gates: the estimator's tail, the descreen filter and the edge detector are early, the line store and `pixel_input`'s pixel gate late (section "The skew per clock gate" of the release record).
+- The clock-layer and padding rules after every stage: the ECO's detailed routes take trunks down to Metal2 and Metal3 (84 places on 16 trunks at 6530846, most on nets that the ECO made or changed), which only the trunk stage moves back, and the antenna repairs after the ECO's and the trunk stage's routes place diodes without the padding (1 place on the final database at 6530846). 19c2a02 addresses both and has not had a clean run.
+- The `clk_pix` skew of 0.78 ns at the slow corner is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.45 ns against 0.25 ns at the fast corner). Timing passes with it.
+  At the tree stage the skew is 0.50 ns; routing makes the line store's branches 0.1 to 0.35 ns later than the tree builder's estimate, and the line store's main gate alone spreads its registers over 0.62 ns (run record "Clean run at 249a28e", section "The clock tree after routing").
+- The label map's SRAM clock lead of 0.909 ns at the slow corner in the run at 6530846, 9 ps over the plan's 0.9 ns; timing passes with it, and the same tap, chosen at the tree stage, gave 0.896 ns in the run at 249a28e.
 
 Listed weaknesses:
 - Three mutant survivors, an inverted peak-map clock, the window side's `stage2_first` without a reset, and the capture enable of bank 2 held on, are argued cycle by cycle in [runs/mutant-survivors.rst](runs/mutant-survivors.rst), without a formal proof.
 - The sign-off command's RTL comparison rests 36 of its 32,125 compare points on 20,000 random cycles.
-- The figures in doc/integration.rst were measured on the clean run at eb55b5b and not again on the release block.
-- The trunk stage's two runs are not clean runs: each resumed the release run's build after the ECO, whose inputs are byte for byte those of f68c562, and no stage before the trunk stage was run again to show it.
-- `flow/wire_copy.tcl` repeats the wire copy of `flow/clock_layers.tcl`, and `flow/trunk_stage.tcl` the rule script's parse of `flow/clock_trunk_repair.tcl` (`duplicates`), so that the route and ECO stages' inputs stayed those of the release build for the resumed runs; they are to be merged when those stages are next built.
-- The trunk stage takes the tree builder's rule of double spacing off the trunks, and its routes on the trunks hold only the kit's spacing. Whether that rule also makes the route stage take trunks down to Metal2 and Metal3 was not tested.
+- The figures in doc/integration.rst were measured on the clean run at eb55b5b and not again on a later block.
+- The clean run at 249a28e ran its sign-off without the lock check; the copy of the limits was compared with the locked limits by our own byte comparison only.
+- The trunk stage's rounds do not always reach zero: at 6530846 its first pass ended at 4 places after four rounds, and only its pass after the ECO's repair step reached 0.
+- The timed and excepted endpoints of the run at 6530846 are 3 and 6 more than in the release run, which was not traced.
 
 Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the four changes since, each with its reason, the bench with its figures, coverage and mutants, the constraints of both modes,
-the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, the ECO stage, setup, hold, slew and capacitance at every corner, the RTL comparison, padding and reserved tracks, the hand-off views and their checks, and CI (`make ci`).
+the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, the ECO stage, setup, hold, slew and capacitance at every corner, the RTL comparison, reserved tracks, the clock-layer and padding rules after the route stage, the hand-off views and their checks, and CI (`make ci`).
 
 ## Building
 
@@ -83,7 +81,7 @@ Verilator, Icarus Verilog, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_
 | `make bench` | signoff's bench on the RTL |
 | `make model-check` | the reference model's self-test |
 | `make vectors` | regenerates the bench data in tests/cases from the model |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `trunks`, `final` | the flow stages, each saving its database under build/flow/results (`eco` repairs the routed block with the sign-off extraction, `trunks` routes clock trunks that run on Metal2 or Metal3 again on Metal4 and Metal5) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `trunks`, `final` | the flow stages, each saving its database under build/flow/results (`eco` repairs the routed block with the sign-off extraction, `trunks` routes clock trunks that run on Metal2 or Metal3 again on Metal4 and Metal5, and runs by default between `eco` and `final`; `TRUNK_STAGE=0` leaves it out) |
 | `make xcheck` | four-state simulation in Icarus: no control output is unknown after reset |
 | `make check-floorplan` | holds the placed database and the flow's settings to the floorplan and scan targets |
 | `make check-rules` | the three manufacturability rules on the final database, each with its violation count |
