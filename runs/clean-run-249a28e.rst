@@ -146,7 +146,7 @@ The rule script after each stage (``make check-rules-stages``):
      - 0
 
 So the final database meets all three rules, and the stages before it do not: the route stage's trunks and the antenna repair's diodes (4 cells), the ECO's trunks, and the trunk stage's own antenna repair (3 cells), whose diodes the ECO's repair step then moved.
-That is why ``make check-rules-stages`` failed; the issue asks for the padding after every stage that legalises.
+That is why ``make check-rules-stages`` failed: the padding rule holds after every stage that legalises, and the clock-layer rule after every detailed route.
 
 The clock tree after routing
 ----------------------------

@@ -28,7 +28,7 @@ The clean run at 249a28e ([runs/clean-run-249a28e.rst](runs/clean-run-249a28e.rs
 Between the two, 6530846 found the cause of the route stage's clock-layer places, the tree builder's rule of double spacing on the trunks, and took it off before the detailed route, and it moved the route stage's antenna diodes out of the padding ([runs/clock-layers.rst](runs/clock-layers.rst), section "The rule of double spacing").
 
 This commit differs from 6530846 in the flow as well: since 19c2a02 the ECO's relay and split nets are clock nets for the router, and every detailed route with an antenna repair ends with the padding step.
-On copies of 6530846's databases these cut the ECO's clock-layer places before its trunk repair from 87 to 53 and left no padding place after the step; no clean run of 19c2a02 has been made, so the figures below are those of 6530846.
+On copies of 6530846's databases these cut the ECO's clock-layer places before its trunk repair from 87 to 53, and the last trunk step at 19c2a02 left 0, 0 and 0 on the three rules where 6530846's left 0, 1 and 0; no clean run of 19c2a02 has been made, so the figures below are those of 6530846.
 Release 1.0 (tag `v1.0`) is still the release run at f68c562 ([runs/release-1.0.rst](runs/release-1.0.rst)), whose rule script counted 152 clock-layer places.
 
 Every figure below comes from the clean run at 6530846 unless its row names another run (records in [runs/](runs/README.rst)).
