@@ -157,5 +157,6 @@ What changed after this run
 
 19c2a02 makes the ECO's relay and split nets clock nets for the router, and ends every detailed route with an antenna repair (the trunk repair in the route stage and the ECO, each round of the trunk stage) with the padding step.
 On a copy of this run's ECO input, the drivers step at 19c2a02 (``flow/eco.tcl`` with ``ECO_STEP=drivers``, run outside ``make`` with this run's extraction) left 53 clock-layer places on 13 trunks where this run's left 87, and no cell short of its padding; the router did not stop on the new clock nets.
+The repair step at 19c2a02 on that result, with the sign-off command's extraction of it (``signoff run --only parasitics`` in a scratch checkout), inserted 294 hold buffers, ended at +0.11 ns and +0.02 ns with estimates, as this run's did, and left 52 clock-layer places and 0 padding places (this run's ECO: 84 and 1); the trunk repair in the ECO's session still does not move those trunks, so the trunk stage remains the step that does.
 The last trunk step at 19c2a02 on a copy of this run's database before it (``5_6_trunks_hold.odb``), outside ``make``: its first round found 3 places on 3 trunks as here, after that round's antenna repair the padding step found 2 cells short, moved 1 and routed its net again, and the second round counted 0 places; the rule script on its result counted 0, 0 and 0 (MANUFACTURABILITY PASS), where this run's last trunk step left 0, 1 and 0.
 No clean run of 19c2a02 has been made.

@@ -28,7 +28,7 @@ The clean run at 249a28e ([runs/clean-run-249a28e.rst](runs/clean-run-249a28e.rs
 Between the two, 6530846 found the cause of the route stage's clock-layer places, the tree builder's rule of double spacing on the trunks, and took it off before the detailed route, and it moved the route stage's antenna diodes out of the padding ([runs/clock-layers.rst](runs/clock-layers.rst), section "The rule of double spacing").
 
 This commit differs from 6530846 in the flow as well: since 19c2a02 the ECO's relay and split nets are clock nets for the router, and every detailed route with an antenna repair ends with the padding step.
-On copies of 6530846's databases these cut the ECO's clock-layer places before its trunk repair from 87 to 53, and the last trunk step at 19c2a02 left 0, 0 and 0 on the three rules where 6530846's left 0, 1 and 0; no clean run of 19c2a02 has been made, so the figures below are those of 6530846.
+On copies of 6530846's databases these took the ECO's result from 84 clock-layer places and 1 padding place to 52 and 0, and the last trunk step at 19c2a02 left 0, 0 and 0 on the three rules where 6530846's left 0, 1 and 0; no clean run of 19c2a02 has been made, so the figures below are those of 6530846.
 Release 1.0 (tag `v1.0`) is still the release run at f68c562 ([runs/release-1.0.rst](runs/release-1.0.rst)), whose rule script counted 152 clock-layer places.
 
 Every figure below comes from the clean run at 6530846 unless its row names another run (records in [runs/](runs/README.rst)).
@@ -53,7 +53,7 @@ Every figure below comes from the clean run at 6530846 unless its row names anot
 | SIGNOFF PASS | SIGNOFF PASS (31 passed; frozen, levels and record not applicable), in the run that wrote runs/signoff.csv | clean run, 6530846 |
 
 Open items (signoff/pending):
-- The clock-layer and padding rules after every stage: the ECO's detailed routes take trunks down to Metal2 and Metal3 (84 places on 16 trunks at 6530846, most on nets that the ECO made or changed), which only the trunk stage moves back, and the antenna repairs after the ECO's and the trunk stage's routes place diodes without the padding (1 place on the final database at 6530846). 19c2a02 addresses both and has not had a clean run.
+- The clock-layer and padding rules after every stage: the ECO's detailed routes take trunks down to Metal2 and Metal3 (84 places on 16 trunks at 6530846, most on nets that the ECO made or changed), which only the trunk stage moves back, and the antenna repairs after the ECO's and the trunk stage's routes place diodes without the padding (1 place on the final database at 6530846). 19c2a02 addresses both: on copies of 6530846's databases its ECO left 52 clock-layer places and no padding place, and its last trunk step 0 and 0; it has not had a clean run.
 - The `clk_pix` skew of 0.78 ns at the slow corner is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.45 ns against 0.25 ns at the fast corner). Timing passes with it.
   At the tree stage the skew is 0.50 ns; routing makes the line store's branches 0.1 to 0.35 ns later than the tree builder's estimate, and the line store's main gate alone spreads its registers over 0.62 ns (run record "Clean run at 249a28e", section "The clock tree after routing").
 - The label map's SRAM clock lead of 0.909 ns at the slow corner in the run at 6530846, 9 ps over the plan's 0.9 ns; timing passes with it, and the same tap, chosen at the tree stage, gave 0.896 ns in the run at 249a28e.
