@@ -25,7 +25,7 @@ Our own checks on that run fail in three places:
 - our clock report puts the label map's SRAM clock 0.909 ns ahead of the registers at the slow corner, 9 ps outside the plan's 0.6 to 0.9 ns.
 
 The clean run at 249a28e ([runs/clean-run-249a28e.rst](runs/clean-run-249a28e.rst)), with the trunk stage in three steps and the route stage of the release, also got SIGNOFF PASS (30 passed; its lock check was not applicable, since the locked limits were not laid out beside its clone), and its final database met all three rules and the clock report; but its rule script failed after the route stage (63 clock-layer places, 4 padding), the ECO and the first trunk step.
-Between the two, 6530846 found the cause of the route stage's clock-layer places, the tree builder's rule of double spacing on the trunks, and took it off before the detailed route, and it moved the route stage's antenna diodes out of the padding ([runs/clock-layers.rst](runs/clock-layers.rst), section "The rule of double spacing").
+A route of 249a28e's global route database without the tree builder's rule of double spacing on the trunks showed that rule to be the cause of the route stage's clock-layer places; 6530846 takes it off before the detailed route and moves the route stage's antenna diodes out of the padding ([runs/clock-layers.rst](runs/clock-layers.rst), section "The rule of double spacing").
 
 This commit differs from 6530846 in the flow as well: since 19c2a02 the ECO's relay and split nets are clock nets for the router, and every detailed route with an antenna repair ends with the padding step.
 On copies of 6530846's databases these took the ECO's result from 84 clock-layer places and 1 padding place to 52 and 0, and the last trunk step at 19c2a02 left 0, 0 and 0 on the three rules where 6530846's left 0, 1 and 0; no clean run of 19c2a02 has been made, so the figures below are those of 6530846.
