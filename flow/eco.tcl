@@ -271,6 +271,102 @@ utl::info FLW 864 "$buffered weak drivers of long nets buffered."
 }
 
 if {$::env(ECO_STEP) eq "repair"} {
+# SRAM clock taps on the routed block
+# flow/clock_post.tcl taps every SRAM clock pin about 0.75 ns ahead of the registers' mean arrival
+# at the slow corner, on placement estimates. On the routed block the leads came out 0.12 ns below
+# to 0.17 ns above their estimates (0.909 ns at the label map in the clean run at 6530846, over
+# the plan's 0.6 to 0.9 ns), and the ECO's relays move the registers' mean as well. Here, on the
+# sign-off command's extraction after the relays, an SRAM whose lead lies outside 0.65 to 0.85 ns
+# moves its clock buffer's input to the net of the tree that brings it nearest to 0.75 ns: the
+# delay from tap to pin is taken as it is now, plus 0.1 ns a millimetre for a longer input wire,
+# a tap further off than the present one pays 0.2 ns a millimetre more in the choice, and a tap
+# keeps its fanout within the limit of 8. The repair below then times the paths with
+# the new tap, and the next step's extraction measures it again (the repair step runs twice).
+set register_times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies $srams] clk_pix] {
+    lappend register_times [sta::time_sta_ui [dict get $corners slow]]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+proc eco_slow_arrival {pin_name} {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+    if {![dict exists $arrivals clk_pix slow]} {
+        return ""
+    }
+    sta::time_sta_ui [dict get $arrivals clk_pix slow]
+}
+# Port that drives a net of the tree through buffers alone, as in flow/clock_post.tcl
+proc eco_buffered_from {net} {
+    while {![llength [$net getBTerms]]} {
+        lassign [clock_ends $net] driver sinks
+        if {$driver eq "" || [[$driver getMTerm] getName] ne "X"
+            || [string match *_clock_buffer [[$driver getInst] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+set taps {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
+        || [eco_buffered_from [$output getNet]] ne "clk_pix"} {
+        continue
+    }
+    set arrival [eco_slow_arrival "[$inst getName]/X"]
+    if {$arrival ne ""} {
+        lappend taps [list [$output getNet] $arrival {*}[$inst getLocation]]
+    }
+}
+set retapped 0
+foreach inst [$block getInsts] {
+    if {![string match *_clock_buffer [$inst getName]]} {
+        continue
+    }
+    set pin_arrival [eco_slow_arrival "[$inst getName]/X"]
+    set lead [expr {$register_mean - $pin_arrival}]
+    set input [$inst findITerm A]
+    set current [$input getNet]
+    lassign [clock_ends $current] driver sinks
+    set current_arrival [eco_slow_arrival "[[$driver getInst] getName]/X"]
+    lassign [$inst getLocation] buffer_x buffer_y
+    lassign [[$driver getInst] getLocation] x y
+    set current_distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
+    utl::info FLW 871 [format "%s: %.3f ns ahead of the registers (mean %.3f ns), tapped at %s." \
+        [$inst getName] $lead $register_mean [$current getName]]
+    if {$lead >= 0.65 && $lead <= 0.85} {
+        continue
+    }
+    set delay [expr {$pin_arrival - $current_arrival}]
+    set target [expr {$register_mean - 0.75}]
+    set choice ""
+    foreach tap $taps {
+        lassign $tap net arrival x y
+        lassign [clock_ends $net] tap_driver tap_sinks
+        if {$net eq $current || [llength $tap_sinks] >= 8} {
+            continue
+        }
+        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
+        set estimate [expr {$arrival + $delay + 0.0001 * max(0.0, $distance - $current_distance)}]
+        set miss [expr {abs($estimate - $target) + 0.0002 * max(0.0, $distance - $current_distance)}]
+        if {$choice eq "" || $miss < $choice_miss} {
+            set choice $net
+            set choice_miss $miss
+            set choice_estimate $estimate
+        }
+    }
+    if {$choice eq "" || abs($choice_estimate - $target) >= abs($pin_arrival - $target)} {
+        utl::warn FLW 872 "[$inst getName]: no tap brings it nearer to 0.75 ns."
+        continue
+    }
+    $input disconnect
+    $input connect $choice
+    utl::info FLW 873 [format "%s: tap moved from %s to %s, %.3f ns ahead estimated." \
+        [$inst getName] [$current getName] [$choice getName] [expr {$register_mean - $choice_estimate}]]
+    incr retapped
+}
+utl::info FLW 874 "$retapped SRAM clock taps moved."
+
 # Slew, capacitance and fanout of signal nets, then setup and hold
 # Slew and capacitance keep a tenth of their limits and setup 0.1 ns, because the routes of the
 # changed nets come out a little longer than their estimates (the block of 904f5c8 ended its ECO
@@ -364,10 +460,12 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
 }
-# Trunks that this route took down to Metal2 or Metal3 where the new cells went in
-set ::env(TRUNK_REPAIR_DIR) [file join [file dirname $::env(ECO_OUT)] 5_4_eco_$::env(ECO_STEP)_trunks]
-set ::env(TRUNK_REPAIR_LOG) $::env(TRUNK_REPAIR_DIR).log
-source [file join [file dirname [info script]] clock_trunk_repair.tcl]
+# The antenna repair's diodes keep no padding. Trunks that this route took down to Metal2 or
+# Metal3 where the new cells went in are routed again by the trunk stage (flow/trunk_stage.tcl),
+# which the flow runs on this step's output: the trunk repair in this session
+# (flow/clock_trunk_repair.tcl) followed the incremental route's guides, and on a copy of the
+# ECO input of the clean run at 6530846 it left 52 of 53 places.
+source [file join [file dirname [info script]] route_padding.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -39,61 +39,68 @@ eco: route
 
 ECO_RUN = POTOROO_SDC=constraints/potoroo_seg.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
-$(ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/padding.tcl flow/clock_trunk_repair.tcl flow/wire_copy.tcl scripts/manufacturing_rules.tcl
+TRUNK_ROUNDS ?= 4
+TRUNK_RUN = $(ECO_RUN) TRUNK_ROUNDS=$(TRUNK_ROUNDS) NUM_CORES=$(FLOW_THREADS)
+# The trunk stage (flow/trunk_stage.tcl) from $(1) to $(2), with work folder and log $(3)
+TRUNK_STEP = $(TRUNK_RUN) TRUNK_IN=$(1) TRUNK_OUT=$(2) TRUNK_DIR=$(3) $(OPENROAD) flow/trunk_stage.tcl \
+	> $(3).log 2>&1 || { tail -40 $(3).log; exit 1; }
+TRUNK_SCRIPTS = flow/trunk_stage.tcl flow/wire_copy.tcl flow/fastroute.tcl flow/padding.tcl flow/route_padding.tcl \
+	scripts/manufacturing_rules.tcl
+# Each ECO step ends with the trunk stage on its output, so that the trunks that its incremental
+# route took down to Metal2 or Metal3 are on Metal4 and Metal5 again in the step's own database.
+$(ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl $(TRUNK_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/logs-own
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -nt $< || signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_3_fillcell --out build/signoff/eco-drivers || true
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef
-	$(ECO_RUN) ECO_STEP=drivers ECO_IN=$< ECO_OUT=$(FLOW_RESULTS)/5_4_eco_drivers.odb \
+	$(ECO_RUN) ECO_STEP=drivers ECO_IN=$< ECO_OUT=$(FLOW_WORK)/logs-own/5_4_eco_drivers_routed.odb \
 		ECO_SPEF_DIR=build/signoff/eco-drivers/parasitics $(OPENROAD) flow/eco.tcl \
 		> $(FLOW_WORK)/logs-own/5_4_eco_drivers.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_4_eco_drivers.log; exit 1; }
+	$(call TRUNK_STEP,$(FLOW_WORK)/logs-own/5_4_eco_drivers_routed.odb,$(FLOW_RESULTS)/5_4_eco_drivers.odb,$(FLOW_WORK)/logs-own/5_4_eco_drivers_trunks)
+	rm -f $(FLOW_WORK)/logs-own/5_4_eco_drivers_routed.odb
 	-signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_4_eco_drivers --out build/signoff/eco-repair
 	test -s build/signoff/eco-repair/parasitics/slow_1p08V_125C.spef
-	$(ECO_RUN) ECO_STEP=repair ECO_IN=$(FLOW_RESULTS)/5_4_eco_drivers.odb ECO_OUT=$@.tmp \
+	$(ECO_RUN) ECO_STEP=repair ECO_IN=$(FLOW_RESULTS)/5_4_eco_drivers.odb ECO_OUT=$(FLOW_WORK)/logs-own/5_4_eco_repair_routed.odb \
 		ECO_SPEF_DIR=build/signoff/eco-repair/parasitics $(OPENROAD) flow/eco.tcl \
 		> $(FLOW_WORK)/logs-own/5_4_eco_repair.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_4_eco_repair.log; exit 1; }
+	$(call TRUNK_STEP,$(FLOW_WORK)/logs-own/5_4_eco_repair_routed.odb,$@.tmp,$(FLOW_WORK)/logs-own/5_4_eco_repair_trunks)
+	rm -f $(FLOW_WORK)/logs-own/5_4_eco_repair_routed.odb
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 # Trunk stage on the routed block after the ECO (flow/trunk_stage.tcl), in three steps whose
 # last result replaces 5_route.odb: the stage, the ECO's repair step again on the sign-off
-# command's extraction of the stage's database (hold), and the stage again for the trunks that
-# the repair's route touched. They run between the ECO and the final stage unless TRUNK_STAGE=0.
+# command's extraction of the stage's database (hold and the SRAM taps), itself followed by the
+# stage, and the stage again. They run between the ECO and the final stage unless TRUNK_STAGE=0.
 # On the release build the stage alone took the clock-layer rule from 152 places to 5 and hold at
 # the fast corner from +0.053 ns to -0.021 ns, and the three steps run by hand on copies gave 0
 # places and sign-off slack of +0.179 ns and +0.053 ns (run record "Trunk stage on the release
-# build"). Since the route stage takes the tree builder's rule of double spacing off, the stage
-# is expected to find few or no places; it stays as the check and repair of the routed trunks.
+# build"). Since every ECO step now ends with the stage, the first and last steps are expected to
+# find no place; they stay as the check and repair of the routed trunks.
 TRUNK_STAGE ?= 1
 TRUNK_RESULT = $(FLOW_RESULTS)/5_5_trunks.odb
 TRUNK_HOLD_RESULT = $(FLOW_RESULTS)/5_6_trunks_hold.odb
 TRUNK_FINAL_RESULT = $(FLOW_RESULTS)/5_7_trunks.odb
-TRUNK_ROUNDS ?= 4
-TRUNK_RUN = $(ECO_RUN) TRUNK_ROUNDS=$(TRUNK_ROUNDS) NUM_CORES=$(FLOW_THREADS)
 trunks: eco
 	$(MAKE) --no-print-directory $(TRUNK_FINAL_RESULT)
 
-$(TRUNK_RESULT): $(ECO_RESULT) flow/trunk_stage.tcl flow/wire_copy.tcl flow/fastroute.tcl flow/padding.tcl \
-    scripts/manufacturing_rules.tcl
+$(TRUNK_RESULT): $(ECO_RESULT) $(TRUNK_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/logs-own
-	$(TRUNK_RUN) TRUNK_IN=$< TRUNK_OUT=$@.tmp TRUNK_DIR=$(FLOW_WORK)/logs-own/5_5_trunks $(OPENROAD) flow/trunk_stage.tcl \
-		> $(FLOW_WORK)/logs-own/5_5_trunks.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_5_trunks.log; exit 1; }
+	$(call TRUNK_STEP,$<,$@.tmp,$(FLOW_WORK)/logs-own/5_5_trunks)
 	mv $@.tmp $@
 
-# The ECO's repair step writes its trunk repair's work beside its output, so it writes into a
-# folder of its own.
-$(TRUNK_HOLD_RESULT): $(TRUNK_RESULT) flow/eco.tcl flow/padding.tcl flow/clock_trunk_repair.tcl flow/wire_copy.tcl
-	mkdir -p $(FLOW_WORK)/logs-own/5_6_trunks_hold
+$(TRUNK_HOLD_RESULT): $(TRUNK_RESULT) flow/eco.tcl $(TRUNK_SCRIPTS)
+	mkdir -p $(FLOW_WORK)/logs-own
 	-signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_5_trunks --out build/signoff/trunks-hold
 	test -s build/signoff/trunks-hold/parasitics/slow_1p08V_125C.spef -a build/signoff/trunks-hold/parasitics/slow_1p08V_125C.spef -nt $<
-	$(ECO_RUN) ECO_STEP=repair ECO_IN=$< ECO_OUT=$(FLOW_WORK)/logs-own/5_6_trunks_hold/5_6_trunks_hold.odb \
+	$(ECO_RUN) ECO_STEP=repair ECO_IN=$< ECO_OUT=$(FLOW_WORK)/logs-own/5_6_trunks_hold_routed.odb \
 		ECO_SPEF_DIR=build/signoff/trunks-hold/parasitics $(OPENROAD) flow/eco.tcl \
 		> $(FLOW_WORK)/logs-own/5_6_trunks_hold.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_6_trunks_hold.log; exit 1; }
-	mv $(FLOW_WORK)/logs-own/5_6_trunks_hold/5_6_trunks_hold.odb $@
+	$(call TRUNK_STEP,$(FLOW_WORK)/logs-own/5_6_trunks_hold_routed.odb,$@.tmp,$(FLOW_WORK)/logs-own/5_6_trunks_hold_trunks)
+	rm -f $(FLOW_WORK)/logs-own/5_6_trunks_hold_routed.odb
+	mv $@.tmp $@
 
-$(TRUNK_FINAL_RESULT): $(TRUNK_HOLD_RESULT) flow/trunk_stage.tcl flow/wire_copy.tcl flow/fastroute.tcl flow/padding.tcl \
-    scripts/manufacturing_rules.tcl
-	$(TRUNK_RUN) TRUNK_IN=$< TRUNK_OUT=$@.tmp TRUNK_DIR=$(FLOW_WORK)/logs-own/5_7_trunks $(OPENROAD) flow/trunk_stage.tcl \
-		> $(FLOW_WORK)/logs-own/5_7_trunks.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_7_trunks.log; exit 1; }
+$(TRUNK_FINAL_RESULT): $(TRUNK_HOLD_RESULT) $(TRUNK_SCRIPTS)
+	$(call TRUNK_STEP,$<,$@.tmp,$(FLOW_WORK)/logs-own/5_7_trunks)
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
