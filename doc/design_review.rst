@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits with errors and mode changes, and the budgets.
 Each finding below comes with the case that breaks the unfixed plan. Findings S1 to S5 come from a second reading of the plan, done after the RTL was written, and each was run on the design as it stood.
-Findings C1 to C4 come from a review of the first change after the RTL freeze, done with the specification and the change alone before the change was built (see the closure changes below). The plan and the specification carry every fix.
+Findings C1 to C4 come from a review of the first change after the RTL freeze, done with the specification and the change alone before the change was built (see the closure changes below). Findings G1 to G7 come from a review of the same kind of the clock gates split by region in the flow, before the split entered the flow. The plan and the specification carry every fix.
 No requirement was eased.
 
 .. list-table::
@@ -130,4 +130,38 @@ No requirement was eased.
      - none
      - No finding. The old and new modules gave the same slots and ports over 200,000 random cycles in Icarus and Verilator, with shifting and normal cycles, in a simulation run once for the review and not kept.
      - bench runs ``test=estimator`` and ``test=workload``; the sign-off command's RTL comparison, which passes on the second routed block and in the relay run
-
+   * - G1
+     - Each gated register of the synthesised netlist is clocked by its wrapper's cell (``u_cell``). After the split, most registers of the line store's main gate are clocked by a clone that has no counterpart there, and an equivalence proof that matched the gate's latch by instance name would leave them unmatched or undecided.
+     - high
+     - None in the change. The sign-off command proves clock gates as enables and accepts cloned gates.
+     - the sign-off command's ``equiv``, ``structure`` and ``crossings`` on the tree-stage database of the trial with nine clones (``-D stage=4_1_cts``), which pass, and the same checks in the clean run
+   * - G2
+     - If every region with four or more registers got a clone, the line store's main gate (118, 20, 756 and 169 registers in the four regions) would keep none and drive an empty net.
+     - medium
+     - The region with the most registers stays on the original gate, which keeps its name. Only the other regions get clones.
+     - the tree-stage log (FLW-0845 names each clone and its registers); in the trial the original gate kept the 756 registers east of the banks
+   * - G3
+     - A region with fewer than four registers keeps them on a gate of another region, so its leaf net still crosses the banks. A small clone needs delay buffers to match a large subtree.
+     - medium
+     - Kept, since a clone for one to three registers costs more delay cells than the crossing costs skew. FLW-0846 counts the registers left on a gate of another region (one in the trial, a ``pixel_input`` register east of the banks).
+     - the count in the tree-stage log, and the routed skew in our clock report of the clean run
+   * - G4
+     - Two registers a few microns apart across a region border now sit on different gates and share no clock buffer below the gates, so a short path between them (a scan hop) carries the derate on both whole subtrees at the fast corner.
+     - medium
+     - Hold is repaired at the tree stage, at global route and in the ECO, with a margin.
+     - the sign-off command's hold checks in ``func`` and ``shift`` at the fast corner in the clean run; hold buffers at the tree stage (445 in the trial, 610 without the split)
+   * - G5
+     - The change rests on the claim that the line store's gated nets detour round the banks' east end and spread the registers' arrivals, which had not been shown by a figure. The 0.5 ns skew budget is the floorplan document's, not the specification's.
+     - medium
+     - Measured on the trial before building: skew 0.415 ns at the tree stage (0.502 ns without the split) and 0.61 ns at global route (0.78 ns), our clock report and a timing session on the trial's databases. The budget is derived in the floorplan document from the constraints.
+     - our clock report on the routed database of the clean run
+   * - G6
+     - The register counts given with the change sum to 1,063 for the line store's main gate, while the tree's structure report counts 1,166 registers below it.
+     - low
+     - The regions are taken from the SRAM placement (the banks' east edge, their north edge and the middle between the second and third bank rows), and the counts are those of the gate's own net at placement. The structure report's larger count was not traced.
+     - the tree-stage log (FLW-0845 and FLW-0846)
+   * - G7
+     - Clones have no wrapper in the RTL, so a constraint or script that named a gate's instance would miss them.
+     - low
+     - Each clone takes the original's name with the region as a suffix (``u_line_store.u_gate.u_cell_north``). No constraint, sign-off setting or script of ours names a gate's instance, which a search of ``constraints/``, ``signoff/``, ``scripts/`` and ``flow/`` showed. The clocking section of the floorplan document describes the split.
+     - the sign-off command's ``sdc`` check, which fails on a name that matches nothing

@@ -6,6 +6,10 @@
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# This repair can hang a chain of weak buffers on a critical net: in a trial with the clock gates
+# split by region it took the worst path from -0.11 ns to -1.85 ns (buf_1 fanout buffers on the
+# descreen filter's kernel select), so setup is repaired once more on the same routes.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
