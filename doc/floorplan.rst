@@ -246,7 +246,16 @@ clock-to-output does not give.
 Their clock pins are therefore tapped about 0.75 ns ahead of the registers that launch into them and
 capture from them. This is deliberate skew, and the read path (6.8 ns with derates, an estimate) gets
 the same 0.75 ns back.
-``flow/clock_pre.tcl`` takes the SRAM clock pins off ``clk_pix`` before the tree is built, so that the
+The line store's banks split the core into four clock regions: the lower channel, the upper channel, east
+of the banks and north of them.
+A gated net with registers in two of them would run round the banks' east end, where the tree builder
+sees a straight wire, so ``flow/clock_pre.tcl`` gives a clock gate with at least four registers in a
+further region a clone there, on the same input nets, that clocks that region's registers.
+The region with the most registers keeps the original gate.
+On the placement of 6530846 this made nine clones (the line store's main gate got three), and the tree
+stage came out at 0.415 ns of skew instead of 0.502 ns (design review, findings G1 to G7).
+Every gate then moves to the centre of its registers when it stands more than 100 um off.
+``flow/clock_pre.tcl`` also takes the SRAM clock pins off ``clk_pix`` before the tree is built, so that the
 builder does not balance them with the registers.
 ``flow/clock_post.tcl`` first reads the constraints again with the tree built, so that the port
 budgets count from the registers' mean clock arrival. It then gives each SRAM a clock buffer at its
@@ -290,6 +299,12 @@ The figures in the last column are planning estimates, made before the tree was 
 
 The lead is measured on the routed block, with the sign-off command's extraction, and not at
 placement, because the taps are chosen on estimates (``make clock-report``).
+Routing moved the leads by -0.12 to +0.17 ns from their estimates in the clean run at 6530846, and the
+label map's came out at 0.909 ns.
+The ECO's repair step therefore reads the leads again on the sign-off extraction, and moves the tap of
+an SRAM outside 0.65 to 0.85 ns to the net of the tree that brings it nearest to 0.75 ns.
+The repair step runs twice, after the ECO's first step and after the trunk stage, so the second run
+measures the first run's choice.
 On the routed block the relays of the ECO touch-up raised the skew to 0.97 ns, over the 0.5 ns of the
 budget, and the repair absorbed it.
 ``make clock-structure`` prints the tree per clock gate: the gate's place against its registers, the buffer levels below it
@@ -370,7 +385,7 @@ routed, and a rule left out is reported as not selected.
      - Applied by
      - Counted as
    * - clock nets above the leaf level on Metal4 and Metal5 only, except vias to pins
-     - the global router's clock layers (``flow/fastroute.tcl``); from 2ec72bd the trunk pass before detailed routing (``flow/clock_layers.tcl``), which routes the trunks alone on Metal4 and Metal5 in a copy of the block and copies their wires in; and from f68c562 the trunk repair after the route stage and each ECO step (``flow/clock_trunk_repair.tcl``), which takes the wires off every trunk that the rule script counts and routes them again with the range narrowed to Metal4 and Metal5; and from b557421 the trunk stage after the ECO (``flow/trunk_stage.tcl``), which routes those trunks on Metal4 and Metal5 in a copy of the block where the other nets' wires are obstructions, copies their wires and guides in, routes the signal nets beside them again and mends the rest in the flow's range, in rounds; from 6530846 the tree builder's rule of double spacing taken off every net before the detailed route (``flow/detail_route_pre.tcl``), which was the cause of most places at the route stage; from 19c2a02 the ECO's relay and split nets made clock nets for the router
+     - the global router's clock layers (``flow/fastroute.tcl``); from 2ec72bd the trunk pass before detailed routing (``flow/clock_layers.tcl``), which routes the trunks alone on Metal4 and Metal5 in a copy of the block and copies their wires in; and from f68c562 the trunk repair after the route stage and each ECO step (``flow/clock_trunk_repair.tcl``), which takes the wires off every trunk that the rule script counts and routes them again with the range narrowed to Metal4 and Metal5; and from b557421 the trunk stage after the ECO (``flow/trunk_stage.tcl``), which routes those trunks on Metal4 and Metal5 in a copy of the block where the other nets' wires are obstructions, copies their wires and guides in, routes the signal nets beside them again and mends the rest in the flow's range, in rounds; from 6530846 the tree builder's rule of double spacing taken off every net before the detailed route (``flow/detail_route_pre.tcl``), which was the cause of most places at the route stage; from 19c2a02 the ECO's relay and split nets made clock nets for the router; from 283fdf1 the trunk stage at the end of each ECO step, in place of the trunk repair there
      - every wire or route guide of such a net on another layer, more than 1 um from its own pins
    * - one site of padding on each side of scan flops and cells with four or more inputs
      - ``set_placement_padding`` of one site on each side before every legalisation (``flow/padding.tcl``), the clock tree stage included, and the ECO's legalisation rounds; the antenna repair places its diodes without it, so from 6530846 the cells that it leaves short move in a legalisation with every other cell locked and their nets are routed again (``flow/route_padding.tcl``), after the route stage's antenna repair, and from 19c2a02 after every detailed route with an antenna repair (the trunk repair and each round of the trunk stage)
@@ -406,19 +421,19 @@ Each target makes the stages before it.
      - anchors, global placement, chains, repair of slew and capacitance with 20% margins, detailed placement
      - ``3_place.odb``
    * - ``cts``
-     - clock gates more than 100 um from their registers moved to them, clock tree, SRAM taps, timing repair
+     - clock gates split by region, gates more than 100 um from their registers moved to them, clock tree, SRAM taps, timing repair
      - ``4_cts.odb``
    * - ``grt``
-     - global routing at the adjustments of ``flow/global_route_pre.tcl``, repair, antenna repair, and one more electrical repair on the final routes (``flow/global_route_post.tcl``)
+     - global routing at the adjustments of ``flow/global_route_pre.tcl``, repair, antenna repair, and one more electrical repair and setup repair on the final routes (``flow/global_route_post.tcl``)
      - ``5_1_grt.odb``
    * - ``route``
      - padding, the tree builder's rule of double spacing taken off, and the trunk pass (``flow/detail_route_pre.tcl``), detailed routing, antenna repair, the padding step and the trunk repair (``flow/detail_route_post.tcl``), fill cells
      - ``5_route.odb``
    * - ``eco``
-     - ``flow/eco.tcl`` on the routed database with the sign-off command's parasitics, in two steps (below)
+     - ``flow/eco.tcl`` on the routed database with the sign-off command's parasitics, in two steps (below), each followed by the trunk stage
      - ``5_4_eco.odb``, which replaces ``5_route.odb``
    * - ``trunks`` (by default since 6530846; ``TRUNK_STAGE=0`` leaves it out)
-     - ``flow/trunk_stage.tcl`` on the ECO's database: rounds of the trunks that the rule script counts routed on Metal4 and Metal5 in a copy, copied in with their guides, and the block routed again around them, each round ending with a check that every net still reaches all its terminals; then the ECO's repair step on the sign-off extraction of that database, and the trunk stage again
+     - ``flow/trunk_stage.tcl`` on the ECO's database: rounds of the trunks that the rule script counts routed on Metal4 and Metal5 in a copy, copied in with their guides, and the block routed again around them, each round ending with a check that every net still reaches all its terminals; then the ECO's repair step on the sign-off extraction of that database, ending with the trunk stage, and the trunk stage again
      - ``5_5_trunks.odb``, ``5_6_trunks_hold.odb``, ``5_7_trunks.odb``, which replaces ``5_route.odb``
    * - ``final``
      - fill, extraction and reports
@@ -448,7 +463,9 @@ It also upsizes clock buffers whose sinks see more than 0.22 ns of slew, moves t
 and puts a strong buffer after each weak driver whose net the command's extraction shows over the slew or capacitance limit.
 Its second step, after a new extraction, patches the TopMetal1 strap ends over the rail stacks and repairs slew and capacitance with 10% margins, then setup with 0.1 ns of margin, then hold.
 Each step keeps the routed cells in place, except those short of their padding, legalises the new ones and routes only the nets that changed.
-Each step ends with the trunk repair, since its detailed route routes trunks again in the whole range where the new cells go in.
+Its second step also moves the clock tap of an SRAM whose lead has left 0.65 to 0.85 ns (see Clocking).
+Each step ends with the trunk stage on its own output, since its detailed route routes trunks again in the whole range where the new cells go in.
+The trunk repair that the steps ran before in the same session followed the incremental route's guides, and on a copy of the ECO input of 6530846 it left 52 of 53 clock-layer places.
 
 Results
 -------
