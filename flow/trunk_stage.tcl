@@ -59,13 +59,26 @@ if {[info exists ::env(TRUNK_COPY_NAMES)]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    # Other nets' wires within 1.5 um of a trunk's pins are left out of the obstructions. As
+    # obstructions they blocked the via stack up to Metal4 at some pins (shorts on Metal3 at two
+    # buffer inputs of an ECO split net, in every round on a copy of the 6530846 ECO database), and
+    # the block's route then took that trunk down again; left out, the nets give way in the block.
+    set margin [expr {3 * [$block getDbUnitsPerMicron] / 2}]
+    set clear {}
+    dict for {name net} $trunks {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend clear [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
     set obstructions 0
     set removed 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunks [$net getName]]} {
             continue
         }
-        incr obstructions [wire_copy_obstruct $block $net $windows]
+        incr obstructions [wire_copy_obstruct $block $net $windows $clear]
         odb::dbNet_destroy $net
         incr removed
     }

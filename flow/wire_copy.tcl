@@ -188,15 +188,26 @@ proc wire_copy_shapes {wire} {
 # Every shape of a net's wire near the windows becomes an obstruction on its layer; returns the
 # number made. The router keeps clear of obstructions by the layer's spacing rules, as of
 # another net's metal.
-proc wire_copy_obstruct {block net windows} {
+proc wire_copy_obstruct {block net windows {clear {}}} {
     set wire [$net getWire]
     if {$wire eq "NULL" || ![wire_copy_near $net $windows]} {
         return 0
     }
     set made 0
     foreach shape [wire_copy_shapes $wire] {
-        odb::dbObstruction_create $block {*}$shape
-        incr made
+        lassign $shape layer x0 y0 x1 y1
+        set cleared 0
+        foreach box $clear {
+            lassign $box cx0 cy0 cx1 cy1
+            if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+                set cleared 1
+                break
+            }
+        }
+        if {!$cleared} {
+            odb::dbObstruction_create $block {*}$shape
+            incr made
+        }
     }
     return $made
 }
