@@ -256,3 +256,43 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 0 router violations
      - 
      - clean-run-6530846.rst
+   * - trials on copies of the 6530846 databases: clock gates by region (tree stage, global route), SRAM taps in the ECO's repair step, the trunk stage after it with and without the pins cleared
+     - 283fdf1 to aaaaa02
+     - global route; ECO repair step and trunk stage
+     - +0.01 at global route
+     - 
+     - +0.04
+     - 0
+     - 0 router violations
+     - 
+     - clock-regions.rst
+   * - clean run at 283fdf1 (ECO taps and trunk stage, no clones), stopped in its ECO for the run at 69bb925
+     - 283fdf1
+     - ECO drivers step
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - clean-run-aaaaa02.rst
+   * - clean run at 69bb925 (clock gates by region, setup repair after global route)
+     - 69bb925
+     - GDS, views, sign-off with the record, and own scripts
+     - +0.034
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 55.7%
+     - clean-run-aaaaa02.rst
+   * - clean run: ``make signoff SIGNOFF_ARGS=--record`` with the trunk stage's copy clearing the trunks' pins
+     - aaaaa02
+     - GDS, views, sign-off with the record, and own scripts
+     - +0.056
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 55.7%
+     - clean-run-aaaaa02.rst

@@ -7,7 +7,7 @@ It is one flat block, `potoroo_seg`, in IHP SG13G2 with ten kit SRAMs.
 
 ![Routed block](doc/layout.png)
 
-The block as the clean run at 6530846 built it (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final database): SRAMs in dark grey, the notch in pink, and registers coloured by unit,
+The block as the clean run at aaaaa02 built it (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final database): SRAMs in dark grey, the notch in pink, and registers coloured by unit,
 with the line store in blue along its two channels and the anchored crossbar registers east of the banks, the estimator in orange under the peak map, and the edge detector in light green below the notch.
 Combinational cells carry no unit's name after flat synthesis and are grey.
 
@@ -18,56 +18,50 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 ## Status
 
 The block is **not signed off**.
-The latest clean run, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of 6530846 ([runs/clean-run-6530846.rst](runs/clean-run-6530846.rst)), got **SIGNOFF PASS** from the sign-off command in both modes at every corner, DRC, LVS and the lock included (31 passed; frozen, levels and record not applicable), and wrote [runs/signoff.csv](runs/signoff.csv).
-Our own checks on that run fail in three places:
-- the rule script counts one cell short of its padding on the final database, a diode of the last trunk step's antenna repair (clock layers 0, reserved tracks 0);
-- after the stages between the ECO and the last trunk step it counts clock-layer places (84 after the ECO) and padding places (1 after the ECO, 4 after the first trunk step); the route stage counts 0, 0 and 0;
-- our clock report puts the label map's SRAM clock 0.909 ns ahead of the registers at the slow corner, 9 ps outside the plan's 0.6 to 0.9 ns.
+The latest clean run, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of aaaaa02 ([runs/clean-run-aaaaa02.rst](runs/clean-run-aaaaa02.rst)), got **SIGNOFF PASS** from the sign-off command in both modes at every corner, DRC, LVS and the lock included (31 passed; frozen, levels and record not applicable), and wrote [runs/signoff.csv](runs/signoff.csv).
+On that run our rule script counts 0, 0 and 0 on the final database and after the ECO and every trunk step, our clock report passes at every corner (SRAM leads 0.66 to 0.81 ns), and the scan shift, four-state and view checks pass.
+Our own checks fail in one place: the rule script counts 4 clock-layer places after the route stage, whose trunk repair still runs in the flow's own session.
 
-The clean run at 249a28e ([runs/clean-run-249a28e.rst](runs/clean-run-249a28e.rst)), with the trunk stage in three steps and the route stage of the release, also got SIGNOFF PASS (30 passed; its lock check was not applicable, since the locked limits were not laid out beside its clone), and its final database met all three rules and the clock report; but its rule script failed after the route stage (63 clock-layer places, 4 padding), the ECO and the first trunk step.
-A route of 249a28e's global route database without the tree builder's rule of double spacing on the trunks showed that rule to be the cause of the route stage's clock-layer places; 6530846 takes it off before the detailed route and moves the route stage's antenna diodes out of the padding ([runs/clock-layers.rst](runs/clock-layers.rst), section "The rule of double spacing").
+aaaaa02 gives a clock gate a clone in each further region of the line store's banks (design review, G1 to G7), repairs setup once more after global route, moves SRAM clock taps in the ECO on the sign-off extraction, ends each ECO step with the trunk stage, and clears other nets' wires round the trunks' pins in the trunk stage's copy ([runs/clock-regions.rst](runs/clock-regions.rst)).
+The clean run at 6530846 ([runs/clean-run-6530846.rst](runs/clean-run-6530846.rst)) had more setup margin (+0.165 ns) and less skew (0.78 ns), but failed the clock report on one SRAM lead and the rule script after the ECO and on its final database.
+Release 1.0 (tag `v1.0`) is still the release run at f68c562 ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
-This commit differs from 6530846 in the flow as well: since 19c2a02 the ECO's relay and split nets are clock nets for the router, and every detailed route with an antenna repair ends with the padding step.
-On copies of 6530846's databases these took the ECO's result from 84 clock-layer places and 1 padding place to 52 and 0, and the last trunk step at 19c2a02 left 0, 0 and 0 on the three rules where 6530846's left 0, 1 and 0; no clean run of 19c2a02 has been made, so the figures below are those of 6530846.
-Release 1.0 (tag `v1.0`) is still the release run at f68c562 ([runs/release-1.0.rst](runs/release-1.0.rst)), whose rule script counted 152 clock-layer places.
-
-Every figure below comes from the clean run at 6530846 unless its row names another run (records in [runs/](runs/README.rst)).
+Every figure below comes from the clean run at aaaaa02 unless its row names another run (records in [runs/](runs/README.rst)). Commits after aaaaa02 change only documents, run records, the pending list, `runs/signoff.csv` and the layout picture.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| pixel clock 118 MHz (8.474 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | setup WNS +0.165 ns, hold WNS +0.044 ns at the fast corner; before the ECO -0.41 ns and -0.08 ns | clean run, 6530846 |
-| register clock 50 MHz, asynchronous; scan shift 25 MHz | both modes constrained and timed; the shift mode's setup slack is +17.8 ns; sdc, constrained, exceptions and crossings pass | clean run, 6530846 |
-| one pixel per clock inside a strip (goal: at least 1,000 per 1,000 cycles) | 1,000 | signoff bench, clean run, 6530846 |
-| latency at most 16 lines plus 40 cycles (16,424 cycles) | 13,331 cycles | signoff bench, clean run, 6530846 |
-| about 31,000 cells with 12 to 24 candidate periods | 31,883 logic cells and 9,716 registers at 12 candidates (the size check allows 1.5 times the plan) | signoff size, clean run, 6530846 |
-| outline 1.6:1, northeast notch of 40% by 45%, 52% starting utilisation, die at most 5,556,700 um2 | 2981.76 um by 1863.54 um (5,556,629 um2), notch 1192.80 um by 839.16 um, 51.9% at the start, 55.7% routed (our script over the L-shaped core) | clean run, 6530846 |
-| full scan, nine chains | 8 chains of 1,204 or 1,205 registers on `clk_pix` and 1 of 81 on `clk_reg`; our shift simulation passes every chain of the final netlist | `make scan-check`, clean run, 6530846 |
-| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC and LVS clean | clean run, 6530846 |
-| the three manufacturability rules with zero violations on the routed block | final database: clock layers 0, padding 1, reserved tracks 0; after the route stage 0, 0, 0; after the ECO 84, 1, 0. At 249a28e: final 0, 0, 0, after the route stage 63, 4, 0 | `make check-rules` and `make check-rules-stages`, clean runs at 6530846 and 249a28e |
-| static IR drop within 3% per rail | 0.92% (11.1 mV), an estimate; power 73.6 mW on the workload | signoff ir and power, clean run, 6530846 |
-| clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 3.14 ns and skew 0.78 ns at the slow corner; SRAM leads 0.62 to 0.91 ns, the label map's 9 ps over the plan; worst register clock slew 107.5 ps | `make clock-report` and signoff clocks, clean run, 6530846 |
-| bench mutants: 85% of 30, 70% of 20 in control | 96.7% and 90% (29 of 30, 18 of 20) | signoff mutants, clean run, 6530846 |
-| coverage: 90% of lines and branches | 99.6% of lines, 99.5% of branches | signoff coverage, clean run, 6530846 |
-| no control output unknown after reset (four-state simulation) | passes; fails as it should on a design with unreset outputs | `make xcheck` and `make xcheck-fault`, clean run, 6530846 |
-| hand-off views | GDS, LEF abstract with the notch cut out and the chip's Metal5 tracks open, Liberty at three corners from the sign-off extraction of each, netlist, SPEF per corner, SDC, pixel-output pin order; `make views-check` passes the abstract, Liberty (20 ps) and pin order checks, and each check fails on its planted fault | `make views`, `make views-check` and `make views-check-fault`, clean run, 6530846 |
-| SIGNOFF PASS | SIGNOFF PASS (31 passed; frozen, levels and record not applicable), in the run that wrote runs/signoff.csv | clean run, 6530846 |
+| pixel clock 118 MHz (8.474 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | setup WNS +0.056 ns, hold WNS +0.022 ns at the fast corner | clean run, aaaaa02 |
+| register clock 50 MHz, asynchronous; scan shift 25 MHz | both modes constrained and timed; the shift mode's setup slack is +17.3 ns; sdc, constrained, exceptions and crossings pass | clean run, aaaaa02 |
+| one pixel per clock inside a strip (goal: at least 1,000 per 1,000 cycles) | 1,000 | signoff bench, clean run, aaaaa02 |
+| latency at most 16 lines plus 40 cycles (16,424 cycles) | 13,331 cycles | signoff bench, clean run, aaaaa02 |
+| about 31,000 cells with 12 to 24 candidate periods | 31,883 logic cells and 9,716 registers at 12 candidates (the size check allows 1.5 times the plan) | signoff size, clean run, aaaaa02 |
+| outline 1.6:1, northeast notch of 40% by 45%, 52% starting utilisation, die at most 5,556,700 um2 | 2981.76 um by 1863.54 um (5,556,629 um2), notch 1192.80 um by 839.16 um, 51.9% at the start, 55.7% routed (our script over the L-shaped core) | clean run, aaaaa02 |
+| full scan, nine chains | 8 chains of 1,204 or 1,205 registers on `clk_pix` and 1 of 81 on `clk_reg`; our shift simulation passes every chain of the final netlist | `make scan-check`, clean run, aaaaa02 |
+| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC and LVS clean | clean run, aaaaa02 |
+| the three manufacturability rules with zero violations on the routed block | final database and after the ECO and every trunk step: 0, 0, 0; after the route stage: clock layers 4, padding 0, reserved tracks 0 | `make check-rules` and `make check-rules-stages`, clean run, aaaaa02 |
+| static IR drop within 3% per rail | 0.59% (7.0 mV), an estimate; power 73.9 mW on the workload | signoff ir and power, clean run, aaaaa02 |
+| clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 2.93 ns and skew 0.92 ns at the slow corner; SRAM leads 0.66 to 0.81 ns; worst register clock slew 112.9 ps | `make clock-report` and signoff clocks, clean run, aaaaa02 |
+| bench mutants: 85% of 30, 70% of 20 in control | 96.7% and 90% (29 of 30, 18 of 20) | signoff mutants, clean run, aaaaa02 |
+| coverage: 90% of lines and branches | 99.6% of lines, 99.5% of branches | signoff coverage, clean run, aaaaa02 |
+| no control output unknown after reset (four-state simulation) | passes; fails as it should on a design with unreset outputs | `make xcheck` and `make xcheck-fault`, clean run, aaaaa02 |
+| hand-off views | GDS, LEF abstract with the notch cut out and the chip's Metal5 tracks open, Liberty at three corners from the sign-off extraction of each, netlist, SPEF per corner, SDC, pixel-output pin order; `make views-check` passes the abstract, Liberty (20 ps) and pin order checks, and each check fails on its planted fault | `make views`, `make views-check` and `make views-check-fault`, clean run, aaaaa02 |
+| SIGNOFF PASS | SIGNOFF PASS (31 passed; frozen, levels and record not applicable), in the run that wrote runs/signoff.csv | clean run, aaaaa02 |
 
 Open items (signoff/pending):
-- The clock-layer and padding rules after every stage: the ECO's detailed routes take trunks down to Metal2 and Metal3 (84 places on 16 trunks at 6530846, most on nets that the ECO made or changed), which only the trunk stage moves back, and the antenna repairs after the ECO's and the trunk stage's routes place diodes without the padding (1 place on the final database at 6530846). 19c2a02 addresses both: on copies of 6530846's databases its ECO left 52 clock-layer places and no padding place, and its last trunk step 0 and 0; it has not had a clean run.
-- The `clk_pix` skew of 0.78 ns at the slow corner is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.45 ns against 0.25 ns at the fast corner). Timing passes with it.
-  At the tree stage the skew is 0.50 ns; routing makes the line store's branches 0.1 to 0.35 ns later than the tree builder's estimate, and the line store's main gate alone spreads its registers over 0.62 ns (run record "Clean run at 249a28e", section "The clock tree after routing").
-- The label map's SRAM clock lead of 0.909 ns at the slow corner in the run at 6530846, 9 ps over the plan's 0.9 ns; timing passes with it, and the same tap, chosen at the tree stage, gave 0.896 ns in the run at 249a28e.
+- The clock-layer rule after the route stage: 4 places at aaaaa02 (three on the upper channel write gate's tree at the channel's east mouth, one under a new clone). The route stage still ends with the trunk repair in the flow's session; the trunk stage with cleared pins, which closes such places after the ECO, is not run there.
+- The `clk_pix` skew of 0.92 ns at the slow corner is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.47 ns against 0.25 ns at the fast corner), after four attempts. The clones lowered it at the tree stage (0.42 ns) and at global route (0.61 ns), but it rose after detailed routing, and the late branches were not traced. Timing and clock slew pass with it.
 
 Listed weaknesses:
 - Three mutant survivors, an inverted peak-map clock, the window side's `stage2_first` without a reset, and the capture enable of bank 2 held on, are argued cycle by cycle in [runs/mutant-survivors.rst](runs/mutant-survivors.rst), without a formal proof.
 - The sign-off command's RTL comparison rests 36 of its 32,125 compare points on 20,000 random cycles.
 - The figures in doc/integration.rst were measured on the clean run at eb55b5b and not again on a later block.
 - The clean run at 249a28e ran its sign-off without the lock check; the copy of the limits was compared with the locked limits by our own byte comparison only.
-- The trunk stage's rounds do not always reach zero: at 6530846 its first pass ended at 4 places after four rounds, and only its pass after the ECO's repair step reached 0.
-- The timed and excepted endpoints of the run at 6530846 are 3 and 6 more than in the release run, which was not traced.
+- The trunk stage's rounds do not always reach zero: at aaaaa02 its pass after the ECO's drivers step ended at 7 places after four rounds, which the pass after the repair step took to 0.
+- Setup margin at sign-off fell from +0.165 ns (6530846) to +0.056 ns with the clones.
+- The timed and excepted endpoints differ from the release run's (42,695 and 5,104 against 42,679 and 5,108), which was not traced.
 
 Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the four changes since, each with its reason, the bench with its figures, coverage and mutants, the constraints of both modes,
-the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, the ECO stage, setup, hold, slew and capacitance at every corner, the RTL comparison, reserved tracks, the clock-layer and padding rules after the route stage, the hand-off views and their checks, and CI (`make ci`).
+the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, the ECO stage, setup, hold, slew and capacitance at every corner, the RTL comparison, reserved tracks, the padding rule after every stage, the clock-layer rule after the ECO and on the final database, the SRAM clock leads, the hand-off views and their checks, and CI (`make ci`).
 
 ## Building
 
