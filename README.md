@@ -58,6 +58,7 @@ Listed weaknesses:
 - The clean run at 249a28e ran its sign-off without the lock check; the copy of the limits was compared with the locked limits by our own byte comparison only.
 - The trunk stage's rounds do not always reach zero: at aaaaa02 its pass after the ECO's drivers step ended at 7 places after four rounds, which the pass after the repair step took to 0.
 - Setup margin at sign-off fell from +0.165 ns (6530846) to +0.056 ns with the clones.
+- The ECO's walk from a tree net to its port (`flow/eco.tcl`) repeats the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script; they were left apart so that the flow stays as the run at aaaaa02 built it.
 - The timed and excepted endpoints differ from the release run's (42,695 and 5,104 against 42,679 and 5,108), which was not traced.
 
 Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the four changes since, each with its reason, the bench with its figures, coverage and mutants, the constraints of both modes,
