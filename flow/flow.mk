@@ -31,6 +31,7 @@ grt: cts
 
 route: grt
 	$(ORFS) route
+	$(MAKE) --no-print-directory $(ROUTE_TRUNK_RESULT)
 
 # ECO on the routed block with the sign-off command's parasitics; its result replaces 5_route.odb
 ECO_RESULT = $(FLOW_RESULTS)/5_4_eco.odb
@@ -46,11 +47,22 @@ TRUNK_STEP = $(TRUNK_RUN) TRUNK_IN=$(1) TRUNK_OUT=$(2) TRUNK_DIR=$(3) $(OPENROAD
 	> $(3).log 2>&1 || { tail -40 $(3).log; exit 1; }
 TRUNK_SCRIPTS = flow/trunk_stage.tcl flow/wire_copy.tcl flow/fastroute.tcl flow/padding.tcl flow/route_padding.tcl \
 	scripts/manufacturing_rules.tcl
+# The route stage ends with the trunk stage too, on the filled database: the in-session trunk
+# repair of flow/detail_route_post.tcl left 4 places on the clean run at aaaaa02 (run record
+# "Clean run at aaaaa02"), which the trunk stage, with the pins cleared in its copy, is expected
+# to take. 5_2_route.odb and 5_3_fillcell.odb are then steps inside the route stage, as the routed
+# databases of the ECO steps are, and its result, which the rules are checked on, is 5_3_trunks.
+ROUTE_TRUNK_RESULT = $(FLOW_RESULTS)/5_3_trunks.odb
+$(ROUTE_TRUNK_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb $(TRUNK_SCRIPTS)
+	mkdir -p $(FLOW_WORK)/logs-own
+	$(call TRUNK_STEP,$<,$@.tmp,$(FLOW_WORK)/logs-own/5_3_trunks)
+	mv $@.tmp $@
+
 # Each ECO step ends with the trunk stage on its output, so that the trunks that its incremental
 # route took down to Metal2 or Metal3 are on Metal4 and Metal5 again in the step's own database.
-$(ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl $(TRUNK_SCRIPTS)
+$(ECO_RESULT): $(ROUTE_TRUNK_RESULT) flow/eco.tcl $(TRUNK_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/logs-own
-	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -nt $< || signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_3_fillcell --out build/signoff/eco-drivers || true
+	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -nt $< || signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_3_trunks --out build/signoff/eco-drivers || true
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef
 	$(ECO_RUN) ECO_STEP=drivers ECO_IN=$< ECO_OUT=$(FLOW_WORK)/logs-own/5_4_eco_drivers_routed.odb \
 		ECO_SPEF_DIR=build/signoff/eco-drivers/parasitics $(OPENROAD) flow/eco.tcl \
@@ -114,9 +126,11 @@ check-rules:
 	$(OPENROAD) -db $(FLOW_RESULTS)/6_final.odb scripts/manufacturing_rules.tcl
 
 # The rules after every stage that legalises, each run whatever the others give. Before detailed
-# routing the clock-layer rule has no routes to read and is left out by RULES.
+# routing the clock-layer rule has no routes to read and is left out by RULES. The route stage's
+# result is 5_3_trunks (see ROUTE_TRUNK_RESULT); its trunk step's log gives the count that the
+# detailed router's own database had.
 RULE_STAGES := 3_place:padding+tracks 4_cts:padding+tracks 5_1_grt:padding+tracks \
-	5_2_route:clock+padding+tracks 5_4_eco:clock+padding+tracks \
+	5_3_trunks:clock+padding+tracks 5_4_eco:clock+padding+tracks \
 	$(if $(filter 1,$(TRUNK_STAGE)),5_5_trunks:clock+padding+tracks 5_6_trunks_hold:clock+padding+tracks \
 	5_7_trunks:clock+padding+tracks) 6_final:clock+padding+tracks
 check-rules-stages:
