@@ -82,6 +82,7 @@ if {$::env(ECO_STEP) eq "drivers"} {
 # net from the upper channel to the lower one). Such a net gets a buffer of the same size at the centre of
 # its sinks, which then drives them over a short net.
 set relocated 0
+set twins 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -108,11 +109,27 @@ foreach net [$block getNets] {
     if {abs($x - $driver_x) + abs($y - $driver_y) < 250000} {
         continue
     }
+    # The far registers get a twin of the driver at their centre, fed from the driver's own input
+    # net, so that they keep the driver's level in the tree. A relay driven by the net itself
+    # adds a buffer level to them, and with 40 relays that took the skew at the slow corner from
+    # 0.81 to 0.97 ns (run record "ECO touch-up"). A twin adds a sink to the input net, so where
+    # that net has eight sinks already (the kit's fanout limit) the relay stays.
+    set input_net [[[$driver getInst] findITerm A] getNet]
+    set twin_fed 0
+    if {$input_net ne "NULL"} {
+        lassign [clock_ends $input_net] input_driver input_sinks
+        set twin_fed [expr {$input_driver ne "" && [llength $input_sinks] < 8}]
+    }
     set relay [odb::dbInst_create $block [[$driver getInst] getMaster] "eco_clock_relay_$relocated"]
     set relay_net [odb::dbNet_create $block "eco_clock_relay_net_$relocated"]
     $relay_net setSigType CLOCK
     $net setNonDefaultRule NULL
-    [$relay findITerm A] connect $net
+    if {$twin_fed} {
+        $input_net setNonDefaultRule NULL
+        [$relay findITerm A] connect $input_net
+    } else {
+        [$relay findITerm A] connect $net
+    }
     [$relay findITerm X] connect $relay_net
     $relay setLocation $x $y
     $relay setPlacementStatus PLACED
@@ -120,9 +137,11 @@ foreach net [$block getNets] {
         $iterm disconnect
         $iterm connect $relay_net
     }
-    utl::info FLW 865 "[$net getName]: [llength $sinks] sinks [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000}] um away moved to [$relay getName]."
+    utl::info FLW 865 "[$net getName]: [llength $sinks] sinks [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000}] um away moved to [$relay getName], fed from [expr {$twin_fed ? {the driver's input net} : {the net}}]."
     incr relocated
+    incr twins $twin_fed
 }
+utl::info FLW 875 "$relocated relays, $twins of them fed from their driver's input net."
 
 # Clock buffers over the fanout limit get a twin that takes half their sinks
 set buffer_index 0
