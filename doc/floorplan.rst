@@ -427,8 +427,8 @@ Each target makes the stages before it.
      - global routing at the adjustments of ``flow/global_route_pre.tcl``, repair, antenna repair, and one more electrical repair and setup repair on the final routes (``flow/global_route_post.tcl``)
      - ``5_1_grt.odb``
    * - ``route``
-     - padding, the tree builder's rule of double spacing taken off, and the trunk pass (``flow/detail_route_pre.tcl``), detailed routing, antenna repair, the padding step and the trunk repair (``flow/detail_route_post.tcl``), fill cells
-     - ``5_route.odb``
+     - padding, the tree builder's rule of double spacing taken off, and the trunk pass (``flow/detail_route_pre.tcl``), detailed routing, antenna repair, the padding step and the trunk repair (``flow/detail_route_post.tcl``), fill cells, and from b2c64a5 the trunk stage on the filled database
+     - ``5_2_route.odb`` and ``5_3_fillcell.odb`` inside the stage, ``5_3_trunks.odb`` as its result
    * - ``eco``
      - ``flow/eco.tcl`` on the routed database with the sign-off command's parasitics, in two steps (below), each followed by the trunk stage
      - ``5_4_eco.odb``, which replaces ``5_route.odb``
@@ -457,14 +457,16 @@ corner (run record "Parasitic estimates against the sign-off extraction"). The f
 same values, although its extraction has 0.79 times their capacitance.
 
 The ECO stage repairs what only the routed parasitics show.
-Its first step gives every register that stands 250 um or more from the driver of its clock net a relay, a buffer of the driver's size at the centre of such registers,
-and splits clock buffers with more than eight sinks, giving half of them to a twin.
+Its first step gives every register that stands 250 um or more from the driver of its clock net a relay, a buffer of the driver's size at the centre of such registers.
+From 7af5838 the relay is fed from the driver's own input net, as a twin of the driver, where that net has fewer than eight sinks, so that the far registers keep their level in the tree; before, and still where the input net is full, it is fed from the driver's net and adds a buffer level to them.
+The step then splits clock buffers with more than eight sinks, giving half of them to a twin.
 It also upsizes clock buffers whose sinks see more than 0.22 ns of slew, moves the tie cell of an SRAM pin next to the pin when it stands more than 20 um off,
 and puts a strong buffer after each weak driver whose net the command's extraction shows over the slew or capacitance limit.
 Its second step, after a new extraction, patches the TopMetal1 strap ends over the rail stacks and repairs slew and capacitance with 10% margins, then setup with 0.1 ns of margin, then hold.
 Each step keeps the routed cells in place, except those short of their padding, legalises the new ones and routes only the nets that changed.
 Its second step also moves the clock tap of an SRAM whose lead has left 0.65 to 0.85 ns (see Clocking).
 Each step ends with the trunk stage on its own output, since its detailed route routes trunks again in the whole range where the new cells go in.
+From b2c64a5 the route stage ends with the trunk stage as well: its trunk repair in the flow's session left 4 places in the clean run at aaaaa02.
 The trunk repair that the steps ran before in the same session followed the incremental route's guides, and on a copy of the ECO input of 6530846 it left 52 of 53 clock-layer places.
 
 Results
