@@ -75,6 +75,25 @@ proc clock_ends {net} {
 }
 
 if {$::env(ECO_STEP) eq "drivers"} {
+# Delay buffers above late branches of clk_pix's tree (flow/clock_balance.tcl), chosen on the
+# sign-off extraction before any net changes here. The repair step moves the SRAM taps to the
+# new mean afterwards.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set balanced 0
+foreach choice [clock_balance_choose $srams slow] {
+    lassign $choice inst registers delay mean
+    set name [$inst getName]
+    dict unset routed_master $inst
+    if {[clock_balance_bypass $inst]} {
+        utl::info FLW 876 "$name taken out: $registers registers at [format %.3f $mean] ns on average, [format %.3f $delay] ns earlier."
+        incr balanced
+    } else {
+        dict set routed_master $inst [$inst getMaster]
+        utl::info FLW 876 "$name stays: its input net would pass the fanout limit."
+    }
+}
+utl::info FLW 876 "$balanced delay buffers of clk_pix taken out."
+
 # Leaf buffers far from their sinks
 # The tree builder placed some buffers of gated trees at branch points in a channel, with all
 # their sinks north of the banks, so that the net runs round the banks and its sinks see up to

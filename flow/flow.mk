@@ -60,7 +60,7 @@ $(ROUTE_TRUNK_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb $(TRUNK_SCRIPTS)
 
 # Each ECO step ends with the trunk stage on its output, so that the trunks that its incremental
 # route took down to Metal2 or Metal3 are on Metal4 and Metal5 again in the step's own database.
-$(ECO_RESULT): $(ROUTE_TRUNK_RESULT) flow/eco.tcl $(TRUNK_SCRIPTS)
+$(ECO_RESULT): $(ROUTE_TRUNK_RESULT) flow/eco.tcl flow/clock_balance.tcl $(TRUNK_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/logs-own
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -nt $< || signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_3_trunks --out build/signoff/eco-drivers || true
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef

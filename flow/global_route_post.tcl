@@ -1,9 +1,37 @@
 # After global routing
+#
+# Delay buffers above late branches of clk_pix's tree (flow/clock_balance.tcl), on the global
+# routes, which see most of the detours round the banks that the tree builder's estimate does not:
+# on the b2c64a5 block the worst such net read 0.21 ns estimated at placement, 0.28 ns at global
+# route and 0.36 ns extracted after detailed routing. A buffer out gains less than its own delay,
+# since its input net then drives the longer joined net, so the choice runs again on the new
+# routes, up to three times; on the global routes of b2c64a5 the passes took 17, 4 and 3 buffers
+# out. The ECO takes out what is still late after detailed routing.
+source [file join [file dirname [info script]] clock_balance.tcl]
+estimate_parasitics -global_routing
+for {set pass 1} {$pass <= 3} {incr pass} {
+    global_route -start_incremental
+    set balanced 0
+    foreach choice [clock_balance_choose {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} slow] {
+        lassign $choice inst registers delay mean
+        set name [$inst getName]
+        if {[clock_balance_bypass $inst]} {
+            utl::info FLW 876 "$name taken out: $registers registers at [format %.3f $mean] ns on average, [format %.3f $delay] ns earlier."
+            incr balanced
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    utl::info FLW 876 "Pass $pass: $balanced delay buffers of clk_pix taken out."
+    if {!$balanced} {
+        break
+    }
+}
+
 # The flow's repairs are followed by incremental routes, which can lengthen a long net that
 # repair_design had already judged, mostly lane, write-word and window nets along a channel.
 # One more electrical repair on the final global routes buffers them before detailed routing.
 # Its incremental route may leave a little overflow, which detailed routing clears.
-estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 # This repair can hang a chain of weak buffers on a critical net: in a trial with the clock gates
