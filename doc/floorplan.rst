@@ -307,6 +307,23 @@ The repair step runs twice, after the ECO's first step and after the trunk stage
 measures the first run's choice.
 On the routed block the relays of the ECO touch-up raised the skew to 0.97 ns, over the 0.5 ns of the
 budget, and the repair absorbed it.
+From 7af5838 a relay is fed from its driver's input net, so that it adds no buffer level.
+
+The tree builder balances the gates' branches against each other with delay buffers, on its own
+estimate of the wires. On the route stage's database of b2c64a5, with the sign-off command's
+extraction, each gate's registers lay within about 0.1 ns of each other, but the gates' means spread
+from 2.69 to 3.33 ns: a few nets of the ungated tree run round the banks, where the estimate sees a
+straight wire (``clknet_2_0_2_clk_pix``, 0.36 ns extracted against 0.21 ns estimated and 0.28 ns on the
+global routes), and the branches below them came late.
+From 2980b32 ``flow/clock_balance.tcl`` takes delay buffers out above such branches, at global route
+on the global routes' parasitics and again in the ECO's first step on the sign-off extraction.
+Walking down from the clock port, it takes a delay buffer out when the registers below it arrive on
+average later than the median register by at least 0.6 of the buffer's delay, none of them would then
+arrive earlier than the earliest register, and the input net stays within the fanout limit.
+At global route it runs up to three passes, since a buffer out gains less than its own delay.
+What it cannot reach is a late branch with no delay buffer above it of its own: on the b2c64a5 global
+routes the latest registers after three passes were ``pixel_input``'s line counters on the ungated
+registers' tree, whose leaf buffer hangs on a 960 um net from the tree's west side.
 ``make clock-structure`` prints the tree per clock gate: the gate's place against its registers, the buffer levels below it
 and the spread of its registers' arrivals.
 

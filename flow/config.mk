@@ -71,6 +71,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_post.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
+# Delay buffers of late clock branches taken out at global route (flow/global_route_post.tcl)
+export CLOCK_BALANCE_GRT ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_pre.tcl

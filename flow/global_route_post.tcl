@@ -6,10 +6,12 @@
 # route and 0.36 ns extracted after detailed routing. A buffer out gains less than its own delay,
 # since its input net then drives the longer joined net, so the choice runs again on the new
 # routes, up to three times; on the global routes of b2c64a5 the passes took 17, 4 and 3 buffers
-# out. The ECO takes out what is still late after detailed routing.
+# out. The ECO takes out what is still late after detailed routing. CLOCK_BALANCE_GRT=0 leaves
+# this step out and the ECO's alone.
 source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -global_routing
-for {set pass 1} {$pass <= 3} {incr pass} {
+set passes [expr {[info exists ::env(CLOCK_BALANCE_GRT)] && $::env(CLOCK_BALANCE_GRT) eq "0" ? 0 : 3}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
     global_route -start_incremental
     set balanced 0
     foreach choice [clock_balance_choose {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} slow] {
