@@ -1,5 +1,19 @@
 # After global routing
 #
+# The flow's repairs are followed by incremental routes, which can lengthen a long net that
+# repair_design had already judged, mostly lane, write-word and window nets along a channel.
+# One more electrical repair on the final global routes buffers them before detailed routing.
+# Its incremental route may leave a little overflow, which detailed routing clears.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# This repair can hang a chain of weak buffers on a critical net: in a trial with the clock gates
+# split by region it took the worst path from -0.11 ns to -1.85 ns (buf_1 fanout buffers on the
+# descreen filter's kernel select), so setup is repaired once more on the same routes.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+detailed_placement
+global_route -end_incremental -allow_congestion
+
 # Delay buffers above late branches of clk_pix's tree (flow/clock_balance.tcl), on the global
 # routes, which see most of the detours round the banks that the tree builder's estimate does not:
 # on the b2c64a5 block the worst such net read 0.21 ns estimated at placement, 0.28 ns at global
@@ -8,6 +22,9 @@
 # routes, up to three times; on the global routes of b2c64a5 the passes took 17, 4 and 3 buffers
 # out. The ECO takes out what is still late after detailed routing. CLOCK_BALANCE_GRT=0 leaves
 # this step out and the ECO's alone.
+# The step runs after the repairs: run before them, the first repair_design stopped with
+# EST-0104 (inconsistent parasitics state) after three passes, on the clean run at 2980b32. The
+# repairs then do not see the balanced tree, which the ECO's repair step does.
 source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -global_routing
 set passes [expr {[info exists ::env(CLOCK_BALANCE_GRT)] && $::env(CLOCK_BALANCE_GRT) eq "0" ? 0 : 3}]
@@ -30,19 +47,6 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
 }
 
-# The flow's repairs are followed by incremental routes, which can lengthen a long net that
-# repair_design had already judged, mostly lane, write-word and window nets along a channel.
-# One more electrical repair on the final global routes buffers them before detailed routing.
-# Its incremental route may leave a little overflow, which detailed routing clears.
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-# This repair can hang a chain of weak buffers on a critical net: in a trial with the clock gates
-# split by region it took the worst path from -0.11 ns to -1.85 ns (buf_1 fanout buffers on the
-# descreen filter's kernel select), so setup is repaired once more on the same routes.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
