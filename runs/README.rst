@@ -296,3 +296,53 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 0
      - 55.7%
      - clean-run-aaaaa02.rst
+   * - clean run at b2c64a5 (trunk stage at the end of the route stage), stopped in its ECO repair step to free cores
+     - b2c64a5
+     - ECO repair step's trunk stage
+     - -0.69 before the ECO (flow's timing on the extraction)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - clock-balance.rst
+   * - clean run at 7af5838 (the same, and ECO relays fed from their driver's input net)
+     - 7af5838
+     - GDS, views, sign-off with the record, and own scripts
+     - +0.040
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 55.7%
+     - clock-balance.rst
+   * - trials on copies of the b2c64a5 databases: late branches traced, delay buffers taken out on the global routes and in the ECO's drivers step
+     - 2980b32, d54b3b6
+     - global route; ECO drivers step, trunk stage and extraction
+     - -0.02 at global route
+     - 
+     - -0.07 at global route
+     - 0
+     - 
+     - 
+     - clock-balance.rst
+   * - clean run at 2980b32 (clock balance before the repairs at global route), stopped by EST-0104 in global route
+     - 2980b32
+     - global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-balance.rst
+   * - clean run at 516383c with ``CLOCK_BALANCE_GRT=0`` (clock balance in the ECO alone), stopped in its ECO drivers step to free cores
+     - 516383c
+     - ECO drivers step
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - clock-balance.rst
