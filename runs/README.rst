@@ -346,3 +346,13 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 
      - 
      - clock-balance.rst
+   * - clean run: ``make signoff SIGNOFF_ARGS=--record`` with the route stage's trunk stage, relays fed from their driver's input net and the clock balance
+     - d54b3b6
+     - GDS, views, sign-off with the record, and own scripts
+     - +0.106
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 55.6%
+     - clock-balance.rst

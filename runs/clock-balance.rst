@@ -181,11 +181,73 @@ The run at 7af5838 did not have the clock balance.
 The clean run at d54b3b6
 ------------------------
 
-The run from a fresh clone of d54b3b6 started at 18:21 UTC. At global route its balance took 17, 5 and 2
-delay buffers out (``FLW-0876``), and the stage ended at +0.03 ns of setup and -0.04 ns of hold on the
-global routes. The route stage's trunk stage took 2 places on 1 trunk to 0 in its second round. On its
-``5_3_trunks.odb`` with the extraction that the ECO reads, our clock report gave 0.615 ns of skew
-(2.567 to 3.182 ns, mean 2.809 ns), against 0.772 ns on the same stage of b2c64a5, and the ECO's
-timing before its first step read -0.68 ns of setup and -0.13 ns of hold. The ECO's drivers step took 5
-more buffers out and made 33 relays, all fed from their driver's input net; its trunk stage ended at 6
-places after four rounds.
+``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` from a fresh clone of d54b3b6 with the locked limits
+laid out beside it, from 18:21:14 to 22:14:25 UTC (beside other runs of this record until 19:34). It wrote
+the committed ``runs/signoff.csv``, and the README and the layout picture come from it.
+
+.. code-block:: text
+
+   figures: ... power_mw=73.259 period_ns=8.474 setup_slack_ns=0.10589 hold_slack_ns=0.048375 timed_endpoints=42695 exceptions=7 excepted_endpoints=5104 ...
+   SIGNOFF PASS potoroo_seg: 31 passed; not applicable: frozen, levels, record
+
+At global route its balance took 17, 5 and 2 delay buffers out (``FLW-0876``), and the stage ended at
++0.03 ns of setup and -0.04 ns of hold on the global routes. The route stage's trunk stage took 2 places
+on 1 trunk to 0 in its second round. On its ``5_3_trunks.odb`` with the extraction that the ECO reads, our
+clock report gave 0.615 ns of skew (2.567 to 3.182 ns, mean 2.809 ns), against 0.772 ns on the same stage
+of b2c64a5, and the ECO's timing before its first step read -0.68 ns of setup and -0.13 ns of hold. The
+ECO's drivers step took 5 more buffers out and made 33 relays, all fed from their driver's input net; the
+repair step moved 5 SRAM taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless named)
+     - Clean run at aaaaa02
+     - Clean run at 7af5838
+     - This run
+   * - setup, hold (fast corner), sign-off extraction
+     - +0.056 ns, +0.022 ns
+     - +0.040 ns, +0.019 ns
+     - +0.106 ns, +0.048 ns
+   * - ``clk_pix`` mean insertion, skew (our clock report)
+     - 2.93 ns, 0.92 ns
+     - 2.87 ns, 0.84 ns
+     - 2.82 ns, 0.66 ns (0.47 ns typical, 0.34 ns fast)
+   * - SRAM clock leads
+     - 0.66 to 0.81 ns
+     - 0.72 to 0.84 ns
+     - 0.67 to 0.79 ns, CLOCK PASS at every corner
+   * - clock slew (signoff clocks)
+     - 
+     - 105.8 ps
+     - 92.9 ps
+   * - rule script: clock-layer places after the route stage, on the ECO's database, after the trunk steps and on the final database
+     - 4, 0, 0, 0
+     - 0, 1, 0, 0
+     - 0, 13, 0, 0
+   * - power, static IR drop
+     - 73.88 mW, 0.59%
+     - 73.88 mW, 0.59%
+     - 73.26 mW, 0.60%
+
+The trunk stages of the ECO again stopped with places left after four rounds: 6 on 4 trunks after the
+drivers step, and 13 on one trunk after the repair step, every round from the second on:
+
+.. code-block:: text
+
+   (5_4_eco_repair_trunks.log)
+   [INFO FLW-0891] Round 1: 15 clock-layer places on 5 trunks.
+   [INFO FLW-0891] Round 2: 13 clock-layer places on 1 trunks.
+   [INFO FLW-0891] Round 3: 13 clock-layer places on 1 trunks.
+   [INFO FLW-0891] Round 4: 13 clock-layer places on 1 trunks.
+   [INFO FLW-0891] Round 5: 13 clock-layer places on 1 trunks.
+   [WARNING FLW-0905] 13 clock-layer places left after 4 rounds.
+   (5_5_trunks.log)
+   [INFO FLW-0891] Round 1: 13 clock-layer places on 1 trunks.
+   [INFO FLW-0891] Round 2: 0 clock-layer places on 0 trunks.
+
+In each round the copy routed the trunk on Metal4 and Metal5 and its wires were copied in, and the block's
+detailed route of the signal nets beside it took it down again; the same trunk routed in the first round
+of a new session. So the rule script fails on ``5_4_eco.odb`` and ``make check-rules-stages`` failed, the
+only reason that make exited with an error. A second session of the trunk stage wherever the first ends
+with places left is the fix in view; it has not been written or run.

@@ -7,7 +7,7 @@ It is one flat block, `potoroo_seg`, in IHP SG13G2 with ten kit SRAMs.
 
 ![Routed block](doc/layout.png)
 
-The block as the clean run at 7af5838 built it (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final database): SRAMs in dark grey, the notch in pink, and registers coloured by unit,
+The block as the clean run at d54b3b6 built it (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final database): SRAMs in dark grey, the notch in pink, and registers coloured by unit,
 with the line store in blue along its two channels and the anchored crossbar registers east of the banks, the estimator in orange under the peak map, and the edge detector in light green below the notch.
 Combinational cells carry no unit's name after flat synthesis and are grey.
 
@@ -18,49 +18,49 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 ## Status
 
 The block is **not signed off**.
-The latest complete clean run, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of 7af5838 ([runs/clock-balance.rst](runs/clock-balance.rst)), got **SIGNOFF PASS** from the sign-off command in both modes at every corner, DRC, LVS and the lock included (31 passed; frozen, levels and record not applicable), and wrote [runs/signoff.csv](runs/signoff.csv).
+The latest clean run, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of d54b3b6 ([runs/clock-balance.rst](runs/clock-balance.rst)), got **SIGNOFF PASS** from the sign-off command in both modes at every corner, DRC, LVS and the lock included (31 passed; frozen, levels and record not applicable), and wrote [runs/signoff.csv](runs/signoff.csv).
 On that run our clock report passes at every corner, the scan shift, four-state and view checks pass, and the rule script counts 0, 0 and 0 after the route stage, on the final database and after every trunk step.
-Our own checks fail in one place: the rule script counts 1 clock-layer place on the ECO's database (`5_4_eco.odb`), which the next trunk step took.
+Our own checks fail in one place: the rule script counts 13 clock-layer places on one trunk on the ECO's database (`5_4_eco.odb`), which four rounds of the trunk stage in that session left and the first round of the next trunk step routed.
 
-b2c64a5 ends the route stage with the trunk stage, which took the 4 places that aaaaa02 left there; 7af5838 feeds the ECO's relays from their driver's input net, so that they add no buffer level.
-The flow at this commit also takes delay buffers out above late clock branches, at global route and in the ECO (`flow/clock_balance.tcl`, from 2980b32 and d54b3b6), which on copies of the b2c64a5 databases took the skew after the ECO's first step from 0.83 to 0.61 ns. Its clean run at d54b3b6 had not ended at this commit: its route stage read 0.615 ns of skew before the ECO, against 0.772 ns without the balance, and the trunk stage at its end took 2 places to 0.
-The clean run at aaaaa02 ([runs/clean-run-aaaaa02.rst](runs/clean-run-aaaaa02.rst)) had setup +0.056 ns, hold +0.022 ns and 0.92 ns of skew, and 4 clock-layer places after the route stage.
+d54b3b6 ends the route stage with the trunk stage (b2c64a5), which took the places that aaaaa02 left there; feeds the ECO's relays from their driver's input net (7af5838), so that they add no buffer level; and takes delay buffers out above late clock branches at global route and in the ECO (`flow/clock_balance.tcl`, 2980b32 and d54b3b6).
+Against the clean run at aaaaa02 ([runs/clean-run-aaaaa02.rst](runs/clean-run-aaaaa02.rst)) setup went from +0.056 to +0.106 ns, hold from +0.022 to +0.048 ns, and skew at the slow corner from 0.92 to 0.66 ns, still over the 0.5 ns of the clock budget.
+The clean run at 7af5838, without the clock balance, also got SIGNOFF PASS (+0.040 ns, +0.019 ns, 0.84 ns of skew, 1 place on the ECO's database).
 Release 1.0 (tag `v1.0`) is still the release run at f68c562 ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
-Every figure below comes from the clean run at 7af5838 unless its row names another run (records in [runs/](runs/README.rst)). Commits after 7af5838 add the clock balance (2980b32, 516383c, d54b3b6), which that run did not have, and otherwise change only documents, run records, the pending list, `runs/signoff.csv` and the layout picture.
+Every figure below comes from the clean run at d54b3b6 unless its row names another run (records in [runs/](runs/README.rst)). Commits after d54b3b6 change only documents, run records, the pending list, `runs/signoff.csv` and the layout picture.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| pixel clock 118 MHz (8.474 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | setup WNS +0.040 ns, hold WNS +0.019 ns at the fast corner | clean run, 7af5838 |
-| register clock 50 MHz, asynchronous; scan shift 25 MHz | both modes constrained and timed; the shift mode's setup slack is +17.3 ns; sdc, constrained, exceptions and crossings pass | clean run, 7af5838 |
-| one pixel per clock inside a strip (goal: at least 1,000 per 1,000 cycles) | 1,000 | signoff bench, clean run, 7af5838 |
-| latency at most 16 lines plus 40 cycles (16,424 cycles) | 13,331 cycles | signoff bench, clean run, 7af5838 |
-| about 31,000 cells with 12 to 24 candidate periods | 31,883 logic cells and 9,716 registers at 12 candidates (the size check allows 1.5 times the plan) | signoff size, clean run, 7af5838 |
-| outline 1.6:1, northeast notch of 40% by 45%, 52% starting utilisation, die at most 5,556,700 um2 | 2981.76 um by 1863.54 um (5,556,629 um2), notch 1192.80 um by 839.16 um, 51.9% at the start, 55.7% routed (our script over the L-shaped core) | clean run, 7af5838 |
-| full scan, nine chains | 8 chains of 1,204 or 1,205 registers on `clk_pix` and 1 of 81 on `clk_reg`; our shift simulation passes every chain of the final netlist | `make scan-check`, clean run, 7af5838 |
-| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC and LVS clean | clean run, 7af5838 |
-| the three manufacturability rules with zero violations on the routed block | after the route stage, every trunk step and on the final database: 0, 0, 0; on the ECO's database: clock layers 1, padding 0, reserved tracks 0 | `make check-rules` and `make check-rules-stages`, clean run, 7af5838 |
-| static IR drop within 3% per rail | 0.59% (7.1 mV), an estimate; power 73.9 mW on the workload | signoff ir and power, clean run, 7af5838 |
-| clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 2.87 ns and skew 0.84 ns at the slow corner (0.54 ns typical, 0.38 ns fast); SRAM leads 0.72 to 0.84 ns (CLOCK PASS at every corner); clock slew 105.8 ps (signoff clocks) | `make clock-report` and signoff clocks, clean run, 7af5838 |
-| bench mutants: 85% of 30, 70% of 20 in control | 96.7% and 90% (29 of 30, 18 of 20) | signoff mutants, clean run, 7af5838 |
-| coverage: 90% of lines and branches | 99.6% of lines, 99.5% of branches | signoff coverage, clean run, 7af5838 |
-| no control output unknown after reset (four-state simulation) | passes; fails as it should on a design with unreset outputs | `make xcheck` and `make xcheck-fault`, clean run, 7af5838 |
-| hand-off views | GDS, LEF abstract with the notch cut out and the chip's Metal5 tracks open, Liberty at three corners from the sign-off extraction of each, netlist, SPEF per corner, SDC, pixel-output pin order; `make views-check` passes the abstract, Liberty (20 ps) and pin order checks, and each check fails on its planted fault | `make views`, `make views-check` and `make views-check-fault`, clean run, 7af5838 |
-| SIGNOFF PASS | SIGNOFF PASS (31 passed; frozen, levels and record not applicable), in the run that wrote runs/signoff.csv | clean run, 7af5838 |
+| pixel clock 118 MHz (8.474 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | setup WNS +0.106 ns, hold WNS +0.048 ns at the fast corner | clean run, d54b3b6 |
+| register clock 50 MHz, asynchronous; scan shift 25 MHz | both modes constrained and timed; the shift mode's setup slack is +17.5 ns; sdc, constrained, exceptions and crossings pass | clean run, d54b3b6 |
+| one pixel per clock inside a strip (goal: at least 1,000 per 1,000 cycles) | 1,000 | signoff bench, clean run, d54b3b6 |
+| latency at most 16 lines plus 40 cycles (16,424 cycles) | 13,331 cycles | signoff bench, clean run, d54b3b6 |
+| about 31,000 cells with 12 to 24 candidate periods | 31,883 logic cells and 9,716 registers at 12 candidates (the size check allows 1.5 times the plan) | signoff size, clean run, d54b3b6 |
+| outline 1.6:1, northeast notch of 40% by 45%, 52% starting utilisation, die at most 5,556,700 um2 | 2981.76 um by 1863.54 um (5,556,629 um2), notch 1192.80 um by 839.16 um, 51.9% at the start, 55.6% routed (our script over the L-shaped core) | clean run, d54b3b6 |
+| full scan, nine chains | 8 chains of 1,204 or 1,205 registers on `clk_pix` and 1 of 81 on `clk_reg`; our shift simulation passes every chain of the final netlist | `make scan-check`, clean run, d54b3b6 |
+| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC and LVS clean | clean run, d54b3b6 |
+| the three manufacturability rules with zero violations on the routed block | after the route stage, every trunk step and on the final database: 0, 0, 0; on the ECO's database: clock layers 13, padding 0, reserved tracks 0 | `make check-rules` and `make check-rules-stages`, clean run, d54b3b6 |
+| static IR drop within 3% per rail | 0.60% (7.2 mV), an estimate; power 73.3 mW on the workload | signoff ir and power, clean run, d54b3b6 |
+| clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 2.82 ns and skew 0.66 ns at the slow corner (0.47 ns typical, 0.34 ns fast); SRAM leads 0.67 to 0.79 ns (CLOCK PASS at every corner); clock slew 92.9 ps (signoff clocks) | `make clock-report` and signoff clocks, clean run, d54b3b6 |
+| bench mutants: 85% of 30, 70% of 20 in control | 96.7% and 90% (29 of 30, 18 of 20) | signoff mutants, clean run, d54b3b6 |
+| coverage: 90% of lines and branches | 99.6% of lines, 99.5% of branches | signoff coverage, clean run, d54b3b6 |
+| no control output unknown after reset (four-state simulation) | passes; fails as it should on a design with unreset outputs | `make xcheck` and `make xcheck-fault`, clean run, d54b3b6 |
+| hand-off views | GDS, LEF abstract with the notch cut out and the chip's Metal5 tracks open, Liberty at three corners from the sign-off extraction of each, netlist, SPEF per corner, SDC, pixel-output pin order; `make views-check` passes the abstract, Liberty (20 ps) and pin order checks, and each check fails on its planted fault | `make views`, `make views-check` and `make views-check-fault`, clean run, d54b3b6 |
+| SIGNOFF PASS | SIGNOFF PASS (31 passed; frozen, levels and record not applicable), in the run that wrote runs/signoff.csv | clean run, d54b3b6 |
 
 Open items (signoff/pending):
-- The clock-layer rule on the ECO's database: 1 place at 7af5838, which four rounds of the trunk stage in the ECO's repair step left and the first round of the next trunk step routed. The route stage's places are closed (0 at 7af5838, 2 to 0 in the run at d54b3b6). A second session of the trunk stage where the first ends with places left is the fix in view; it has not been written or run.
-- The `clk_pix` skew of 0.84 ns at the slow corner (7af5838) is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.38 ns against 0.25 ns at the fast corner). The late branches are traced in [runs/clock-balance.rst](runs/clock-balance.rst): a few nets of the ungated tree detour round the banks, where the tree builder's estimate sees a straight wire. The clock balance of d54b3b6 took it to 0.61 ns on copies after the ECO's first step, and to 0.615 ns before the ECO in the clean run at d54b3b6, which had not ended at this commit; what it cannot reach (deep gated branches such as `peak_detect`'s, spread over 1560 um) is in the record. Timing and clock slew pass with it.
+- The clock-layer rule on the ECO's database: 13 places on one trunk at d54b3b6 (1 at 7af5838), which four rounds of the trunk stage in the ECO's repair step left and the first round of the next trunk step routed. The route stage's places are closed (2 to 0 at d54b3b6). A second session of the trunk stage where the first ends with places left is the fix in view; it has not been written or run.
+- The `clk_pix` skew of 0.66 ns at the slow corner (d54b3b6) is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.34 ns against 0.25 ns at the fast corner). The late branches are traced in [runs/clock-balance.rst](runs/clock-balance.rst): nets of the ungated tree detour round the banks, where the tree builder's estimate sees a straight wire; the clock balance took 29 delay buffers out for them, and what it cannot reach are deep gated branches with no delay buffer of their own, such as `peak_detect`'s, spread over 1560 um. Timing and clock slew pass with it.
 
 Listed weaknesses:
 - Three mutant survivors, an inverted peak-map clock, the window side's `stage2_first` without a reset, and the capture enable of bank 2 held on, are argued cycle by cycle in [runs/mutant-survivors.rst](runs/mutant-survivors.rst), without a formal proof.
 - The sign-off command's RTL comparison rests 36 of its 32,125 compare points on 20,000 random cycles.
 - The figures in doc/integration.rst were measured on the clean run at eb55b5b and not again on a later block.
 - The clean run at 249a28e ran its sign-off without the lock check; the copy of the limits was compared with the locked limits by our own byte comparison only.
-- The trunk stage's rounds do not always reach zero: rounds after the second in one session leave the same places (7 at 7af5838 after the ECO's drivers step, 6 in the run at d54b3b6), which the next step's first round takes.
-- Setup margin at sign-off fell from +0.165 ns (6530846) to +0.056 ns with the clones (aaaaa02) and +0.040 ns at 7af5838.
+- The trunk stage's rounds do not always reach zero: rounds after the second in one session leave the same places (7 at 7af5838 after the ECO's drivers step, 6 and 13 at d54b3b6), which the next step's first round takes.
+- Setup margin at sign-off is +0.106 ns at d54b3b6, against +0.165 ns at 6530846 before the clones.
 - The ECO's walk from a tree net to its port (`flow/eco.tcl`) repeats the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script; they were left apart so that the flow stays as the runs built it. The clock balance's loop in `flow/global_route_post.tcl` and `flow/eco.tcl` is also written twice.
-- The timed and excepted endpoints differ from the release run's (42,695 and 5,104 at 7af5838 against 42,679 and 5,108), which was not traced.
+- The timed and excepted endpoints differ from the release run's (42,695 and 5,104 at d54b3b6 against 42,679 and 5,108), which was not traced.
 
 Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the four changes since, each with its reason, the bench with its figures, coverage and mutants, the constraints of both modes,
 the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, the ECO stage, setup, hold, slew and capacitance at every corner, the RTL comparison, reserved tracks, the padding rule after every stage, the clock-layer rule after the route stage, every trunk step and on the final database, the SRAM clock leads, the hand-off views and their checks, and CI (`make ci`).
