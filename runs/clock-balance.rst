@@ -218,7 +218,7 @@ repair step moved 5 SRAM taps.
      - 0.72 to 0.84 ns
      - 0.67 to 0.79 ns, CLOCK PASS at every corner
    * - clock slew (signoff clocks)
-     - 
+     - not read
      - 105.8 ps
      - 92.9 ps
    * - rule script: clock-layer places after the route stage, on the ECO's database, after the trunk steps and on the final database
