@@ -273,12 +273,12 @@ Strips, drain and framing
 
 The framing rules at the ports are in :doc:`interface`. Inside the block, a strip goes through three states.
 
-Idle. ``pix_in_ready`` is high when ``ENABLE`` is set. A pixel with ``pix_in_strip_start`` starts a strip at line 0, column 0, loads the active configuration if a commit is pending, and clears the block's per-strip state.
+Idle. ``pix_in_ready`` is high when ``ENABLE`` is set, except in the two cycles after a pixel with ``pix_in_strip_end`` is taken, also one that is dropped. A pixel with ``pix_in_strip_start`` starts a strip at line 0, column 0, loads the active configuration if a commit is pending, and clears the block's per-strip state.
 Any other pixel is dropped with ``NO_STRIP``.
 
 Running. Pixels are taken one per advance cycle and placed by the column and line counters.
 On the pixel with ``pix_in_strip_end`` the strip height H is fixed at the current line plus one.
-If that pixel is not in column 1023, the rest of the line is filled with copies of it, which counts as running with ``pix_in_ready`` low.
+If that pixel is not in column 1023, the rest of the line is filled with copies of it, with ``pix_in_ready`` low.
 
 Draining. The pipeline goes on with lines H, H+1 and so on, which carry no input and are seen through border replication, until the output pixel (H-1, 1023) has been taken at the output port. The block is then idle again.
 
@@ -385,7 +385,7 @@ so the outcome is that of a single access after the reset.
 Register-domain reset. ``rst_reg_n`` resets the request level, ``reg_ack``, ``reg_rdata`` and both register-side synchronisers. The pixel side of the bridge runs on.
 It may still carry out the dropped request with the payload, which has no reset and stays stable until the next request is taken.
 It drops any acknowledge of that request within three ``clk_pix`` periods (25.4 ns) of the reset, while the acknowledge synchroniser samples again only from the first ``clk_reg`` edge after its release, more than two periods (40 ns) after the reset fell.
-A request taken in the first cycle after the reset therefore never meets an old acknowledge. This relies on three ``clk_pix`` periods being shorter than two ``clk_reg`` periods.
+A request taken in the first cycle after the reset therefore never meets an old acknowledge. This relies on three ``clk_pix`` periods with the crossing's delays being shorter than two ``clk_reg`` periods.
 
 The outcomes at the ports are listed in :doc:`interface`.
 
@@ -466,3 +466,5 @@ Changes since the freeze:
      - the same setup report: the next four paths (-1.09 to -0.90 ns) run from ``state[2]`` through the line increment to ``last_line[15:14]`` and ``pos_line[15:14]``
    * - ``pixel_input`` clocks ``pos_pixel`` and ``pos_store`` from a gate of their own
      - the clock structure report (``make clock-structure``) on the same block: the single gate's registers lie on both sides of the line-store banks, 995 um apart, and their clock arrivals spread over 1.0 ns (3.70 to 4.73 ns at the slow corner)
+   * - ``label_regularizer``, ``pixel_output`` and the assertion of ``peak_detect`` tell the strip's first lines by a flag set once the strip has passed them, and ``label_regularizer`` and the assertions of ``block_classifier`` take the distance to the strip's last line modulo 2^16
+     - the testbench's runs of strips whose line numbers pass 65,535 (``test=wrap`` and ``test=wrapend``): the filter missed the labels of the 13 rows before the wrap, block row 16,383 was never regularised, the drain's row states failed once the lines wrapped, and output line 65,536 carried ``pix_out_strip_start``

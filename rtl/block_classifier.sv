@@ -136,8 +136,14 @@ module block_classifier
   logic estimate_in_strip;
   logic due_in_strip;
 
-  assign estimate_in_strip = !strip_ended || ({estimate_row, 2'b00} <= last_line);
-  assign due_in_strip = !strip_ended || ({due_row, 2'b00} <= last_line);
+  // Rows are compared with the strip's last line modulo 2^16, because line numbers wrap in very long strips
+  logic [15:0] estimate_to_end;
+  logic [15:0] due_to_end;
+
+  assign estimate_to_end = last_line - {estimate_row, 2'b00};
+  assign due_to_end = last_line - {due_row, 2'b00};
+  assign estimate_in_strip = !strip_ended || !estimate_to_end[15];
+  assign due_in_strip = !strip_ended || !due_to_end[15];
 
   always @(posedge clk) begin
     if (advance && push && estimate_in_strip) begin

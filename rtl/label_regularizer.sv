@@ -10,6 +10,7 @@ module label_regularizer
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic        advance,
+  input  logic        pos_first,
   input  logic [15:0] pos_line,
   input  logic [9:0]  pos_col,
   input  logic        strip_ended,
@@ -102,9 +103,19 @@ module label_regularizer
   assign backward = pos_line[0] ^ pass_index[0];
   assign pass_start = !filter_phase && pass_step == 8'd0;
 
+  // A strip is past its top once it has reached line 64. The tests for the strip's first lines use
+  // this flag instead of the line number, which wraps in very long strips, and the tests for its end
+  // take differences modulo 2^16.
+  logic        past_top;
+  logic        past_top_next;
+  logic [15:0] drain_distance;
+
+  assign past_top_next = !pos_first && (past_top || pos_line[15:6] != 10'd0);
+  assign drain_distance = pos_line - last_line;
+
   assign filter_column = 8'((pos_col - 10'(LABEL_READ_OFFSET)) >> 2);
   assign filter_row_next = pos_line - 16'd13;
-  assign filter_in_strip = pos_line >= 16'd13 && !(strip_ended && filter_row_next > last_line);
+  assign filter_in_strip = (past_top_next || pos_line >= 16'd13) && !(strip_ended && drain_distance > 16'd13);
 
   // The row set moves down by one at the first pass of lines 4m+2, whose previous pass ran backward.
   always_comb begin
@@ -116,12 +127,12 @@ module label_regularizer
   end
 
   // Row states of the pass that starts here
-  logic signed [16:0] lines_past_end;
-  logic [1:0]         row_phase;
-  logic [4:0]         top_line;
-  pass_state_t        pass_next;
+  logic [15:0] lines_past_end;
+  logic [1:0]  row_phase;
+  logic [4:0]  top_line;
+  pass_state_t pass_next;
 
-  assign lines_past_end = $signed({1'b0, pos_line}) - $signed({1'b0, last_line[15:2], 2'b00});
+  assign lines_past_end = pos_line - {last_line[15:2], 2'b00};
   assign row_phase = pos_line[1:0] + 2'd2;
   assign top_line = pos_line[4:0] - 5'd2;
 
@@ -134,8 +145,8 @@ module label_regularizer
     logic [7:0] pending;
     for (int t = 0; t < 8; t++) begin
       age = 5'(4 * (7 - t)) + 5'(row_phase);
-      started = pos_line >= 16'(4 * (7 - t) + 6);
-      ended = strip_ended && lines_past_end >= $signed(17'(4 * (7 - t) + 10));
+      started = past_top_next || pos_line >= 16'(4 * (7 - t) + 6);
+      ended = strip_ended && lines_past_end >= 16'(4 * (7 - t) + 10);
       incoming = age == 5'd0 || (age == 5'd1 && pass_index == 2'd0);
       seeds[t] = started && !ended && !incoming;
       pending[t] = started && !ended && !incoming && age <= 5'd6;
@@ -203,6 +214,7 @@ module label_regularizer
 
   always_ff @(posedge clk_advance or negedge rst_n) begin
     if (!rst_n) begin
+      past_top <= 1'b0;
       regularize_read <= 1'b0;
       filter_read <= 1'b0;
       classifier_write <= 1'b0;
@@ -214,6 +226,7 @@ module label_regularizer
       regularize_write <= 1'b0;
       label_valid <= 1'b0;
     end else begin
+      past_top <= past_top_next;
       regularize_read <= !filter_phase;
       filter_read <= filter_phase && filter_in_strip;
       classifier_write <= label_write;

@@ -9,6 +9,7 @@ module peak_detect (
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             advance,
+  input  logic             pos_first,
   input  logic             strip_ended,
   input  logic [15:0]      last_line,
   input  logic             front_valid,
@@ -68,11 +69,16 @@ module peak_detect (
   logic            stage1_maximum;
   logic [2:0][9:0] stage1_row_sum;
 
+  // Only the strip's own row 0 has a replicated N neighbour, because the row number wraps in very long strips
+  logic stage1_past_top;
+
   always_ff @(posedge clk_advance or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
+      stage1_past_top <= 1'b0;
     end else begin
       stage1_valid <= front_valid;
+      stage1_past_top <= !pos_first && (stage1_past_top || (front_valid && front_row[15:4] != 12'd0));
     end
   end
 
@@ -102,7 +108,7 @@ module peak_detect (
       peak_write <= 1'b0;
     end else begin
       peak_write <= stage1_valid && stage1_col[5:0] == 6'd63;
-      if (stage1_valid && (stage1_row == 16'd0 || stage1_col == 10'd0)) begin
+      if (stage1_valid && ((stage1_row == 16'd0 && !stage1_past_top) || stage1_col == 10'd0)) begin
         assert (!stage1_minimum && !stage1_maximum) else $error("extremum found on row 0 or column 0");
       end
     end

@@ -5,6 +5,7 @@ module pixel_output (
   input logic clk,
   input logic rst_n,
   input logic advance,
+  input logic pos_first,
 
   // filter output stream
   input logic out_valid,
@@ -54,13 +55,14 @@ module pixel_output (
   logic skid_write;
   logic skid_read;
   logic [2:0] occupancy;
+  logic past_top;
 
   // output flags
   assign incoming.data = out_pixel;
   assign incoming.label = out_class;
   assign incoming.line_start = out_col == 10'd0;
   assign incoming.line_end = out_col == 10'd1023;
-  assign incoming.strip_start = out_row == 16'd0 && out_col == 10'd0;
+  assign incoming.strip_start = !past_top && out_row == 16'd0 && out_col == 10'd0;
   assign incoming.strip_end = strip_ended && out_row == last_line && out_col == 10'd1023;
 
   // buffer control
@@ -69,6 +71,18 @@ module pixel_output (
   assign skid_empty = skid_valid == 2'b00;
   assign skid_read = port_free && !skid_empty;
   assign skid_write = push && !(port_free && skid_empty);
+
+  // Row 0 starts the strip only before the strip's rows have reached 16, because the row number
+  // wraps in very long strips. The previous strip has left the port before the next one starts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      past_top <= 1'b0;
+    end else if (advance && pos_first) begin
+      past_top <= 1'b0;
+    end else if (push && out_row[15:4] != 12'd0) begin
+      past_top <= 1'b1;
+    end
+  end
 
   // output register
   always_ff @(posedge clk or negedge rst_n) begin
