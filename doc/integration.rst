@@ -258,9 +258,9 @@ both clock pins.
 The two clocks never need a fixed phase, since every crossing between them goes through a
 synchroniser.
 Each must run when its domain's reset is released (see Resets).
-In functional use ``clk_pix`` must stay at least 1.5 times as fast as ``clk_reg`` whenever
-``rst_reg_n`` is used, because the bridge relies on three ``clk_pix`` periods being shorter than two
-``clk_reg`` periods.
+In functional use ``clk_pix`` must stay more than 1.5 times as fast as ``clk_reg`` whenever
+``rst_reg_n`` is used, because in the bridge three ``clk_pix`` periods and the crossing's delays
+must be shorter than two ``clk_reg`` periods.
 
 Each clock has its own tree inside the block. The chip should balance its own sinks on each clock
 against the mean arrival at our registers, because the port budgets below count from that mean.

@@ -190,6 +190,7 @@ which lasts until the output pixel carrying ``pix_out_strip_end`` has been taken
 With ``pix_out_ready`` held high the drain takes about 13 lines (13,312 cycles) plus a pipeline delay of under 100 cycles.
 
 Inside a strip the block counts columns and lines itself and checks each flag against its count.
+The strip-start pixel is column 0 of line 0, and its line flags are checked like any other pixel's.
 The count decides the framing, so the output always has whole lines of 1,024 pixels.
 
 .. list-table:: Framing errors
@@ -207,7 +208,7 @@ The count decides the framing, so the output always has whole lines of 1,024 pix
    * - ``pix_in_line_end`` low on column 1023 (long line)
      - ``LINE_LONG``
      - nothing else, the next pixel is taken as column 0 of the next line
-   * - ``pix_in_strip_start`` high inside a strip
+   * - ``pix_in_strip_start`` high on any pixel of a strip after its first
      - ``STRIP_START``
      - the flag is ignored, the pixel is an ordinary pixel of the running strip
    * - ``pix_in_strip_end`` high on a column other than 1023
@@ -215,9 +216,10 @@ The count decides the framing, so the output always has whole lines of 1,024 pix
      - the strip ends on that line, whose remaining columns are filled with copies of the pixel, with ``pix_in_ready`` low
    * - a pixel without ``pix_in_strip_start`` while the block is idle
      - ``NO_STRIP``
-     - the pixel is taken and dropped
+     - the pixel is taken and dropped. After one with ``pix_in_strip_end``, ``pix_in_ready`` is low for two cycles.
 
-A strip that ends on column 1023 with ``pix_in_strip_end`` has no error, whatever the line count.
+A strip that ends on column 1023 with ``pix_in_strip_end`` has no ``STRIP_END`` error, whatever the line count.
+Its ``pix_in_line_end`` must be high there as on any column 1023, or ``LINE_LONG`` is set.
 
 Latency and throughput
 ----------------------
@@ -254,7 +256,7 @@ All registers are in the pixel domain and return to their reset values while ``r
      - ``STATUS``
      - read
      - 0
-     - ``[0] BUSY`` a strip is in the block, ``[1] DRAINING`` its last pixel has been taken, ``[2] COMMIT_PENDING``
+     - ``[0] BUSY`` a strip is in the block, ``[1] DRAINING`` the strip-end pixel has left the input buffer (fill and drain), ``[2] COMMIT_PENDING``
    * - 0x03
      - ``ERRORS``
      - read, write 1 to clear
@@ -264,7 +266,7 @@ All registers are in the pixel domain and return to their reset values while ``r
      - ``COUNTS``
      - read
      - 0
-     - ``[15:0]`` lines taken in the current or last strip, ``[31:16]`` strips completed (both wrap)
+     - ``[15:0]`` complete lines of the current or last strip (a line counts when its column 1023, or the strip-end pixel, leaves the input buffer), ``[31:16]`` strips whose output pixel with ``pix_out_strip_end`` has been taken (both wrap)
    * - 0x05
      - ``COMMIT``
      - read, write
@@ -366,6 +368,7 @@ The register port goes on through a pixel-domain reset, and the host may hold it
 
 Any other open transfer is acknowledged after the pixel domain has left reset, within about 200 ns (ten ``clk_reg`` cycles) after ``rst_pix_n`` rises.
 Such a transfer may have been carried out once before the reset as well. The reset returns every register to its reset value in between, and no register has a read side effect, so the outcome is always that of a single access after the reset.
+If ``rst_reg_n`` falls or ``clk_reg`` stops before such a transfer is acknowledged, each open transfer is acknowledged within about twelve ``clk_reg`` cycles after the latest of its request, the releases of both resets and the restart of ``clk_reg``, at the rated clocks.
 
 While ``rst_reg_n`` is low, ``reg_ack`` is low and no transfer is started.
 A transfer already handed to the pixel domain is carried out there or not, depending on when the reset falls, and its acknowledge is not given, so the host repeats it.
