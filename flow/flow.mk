@@ -42,9 +42,17 @@ ECO_RUN = POTOROO_SDC=constraints/potoroo_seg.sdc PLATFORM_DIR=$(FLOW_HOME)/plat
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 TRUNK_ROUNDS ?= 4
 TRUNK_RUN = $(ECO_RUN) TRUNK_ROUNDS=$(TRUNK_ROUNDS) NUM_CORES=$(FLOW_THREADS)
-# The trunk stage (flow/trunk_stage.tcl) from $(1) to $(2), with work folder and log $(3)
+# The trunk stage (flow/trunk_stage.tcl) from $(1) to $(2), with work folder and log $(3). Where its
+# rounds leave places (FLW-0905), the stage runs once more in a new session on its own result: the
+# rounds after the second in one session left the same places on the clean runs at 7af5838 and
+# d54b3b6, and the first round of the next session routed them.
 TRUNK_STEP = $(TRUNK_RUN) TRUNK_IN=$(1) TRUNK_OUT=$(2) TRUNK_DIR=$(3) $(OPENROAD) flow/trunk_stage.tcl \
-	> $(3).log 2>&1 || { tail -40 $(3).log; exit 1; }
+	> $(3).log 2>&1 || { tail -40 $(3).log; exit 1; }; \
+	if grep -q "FLW-0905" $(3).log; then \
+		$(TRUNK_RUN) TRUNK_IN=$(2) TRUNK_OUT=$(2).again TRUNK_DIR=$(3)_again $(OPENROAD) flow/trunk_stage.tcl \
+			> $(3)_again.log 2>&1 || { tail -40 $(3)_again.log; exit 1; }; \
+		mv $(2).again $(2); \
+	fi
 TRUNK_SCRIPTS = flow/trunk_stage.tcl flow/wire_copy.tcl flow/fastroute.tcl flow/padding.tcl flow/route_padding.tcl \
 	scripts/manufacturing_rules.tcl
 # The route stage ends with the trunk stage too, on the filled database: the in-session trunk
@@ -161,4 +169,10 @@ check-rules-fault:
 		fault=$$(grep "^$$rule" $(RULES_FAULT_LOG) | awk '{ print $$NF }'); \
 		echo "$$rule: $$clean without the faults, $$fault with them"; \
 		[[ "$$clean" =~ ^[0-9]+$$ && "$$fault" =~ ^[0-9]+$$ && $$fault -gt $$clean ]] || { echo "not caught: $$rule"; exit 1; }; \
+	done
+	nets=$$(sed -n 's/^FAULT: \(\S*\) rerouted as .*/\1/p' $(RULES_FAULT_LOG)); \
+	[ $$(echo $$nets | wc -w) -eq 2 ] || { echo "expected two rerouted trunks: $$nets"; exit 1; }; \
+	for net in $$nets; do \
+		grep -q "^clock: $$net on " $(RULES_FAULT_LOG) || { echo "not caught: $$net"; exit 1; }; \
+		echo "$$net: counted"; \
 	done

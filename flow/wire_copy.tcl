@@ -336,7 +336,7 @@ proc trunk_places {openroad rules database log} {
     set counted 0
     set handle [open $log]
     while {[gets $handle line] >= 0} {
-        if {[regexp {^clock: (\S+) on Metal[23] at} $line -> name]} {
+        if {[regexp {^clock: (\S+) on Metal[1-3] at} $line -> name]} {
             dict incr names $name
         }
         if {[regexp {^clock nets above the leaf level on Metal4 and Metal5 .* (\d+)$} $line -> count]} {

@@ -140,8 +140,43 @@ while {[llength $pending]} {
     }
 }
 
+# Length of a rectangle along its long axis that no grown pin box holds across its whole width
+proc outside_length {x0 y0 x1 y1 terminals} {
+    set across [expr {$x1 - $x0 < $y1 - $y0}]
+    if {$across} {
+        lassign [list $x0 $x1 $y0 $y1] c0 c1 a0 a1
+    } else {
+        lassign [list $y0 $y1 $x0 $x1] c0 c1 a0 a1
+    }
+    set covered {}
+    foreach terminal $terminals {
+        lassign $terminal tx0 ty0 tx1 ty1
+        if {$across} {
+            lassign [list $tx0 $tx1 $ty0 $ty1] tc0 tc1 ta0 ta1
+        } else {
+            lassign [list $ty0 $ty1 $tx0 $tx1] tc0 tc1 ta0 ta1
+        }
+        if {$tc0 <= $c0 && $tc1 >= $c1 && $ta0 < $a1 && $ta1 > $a0} {
+            lappend covered [list [expr {max($ta0, $a0)}] [expr {min($ta1, $a1)}]]
+        }
+    }
+    set outside [expr {$a1 - $a0}]
+    set reached $a0
+    foreach interval [lsort -integer -index 0 $covered] {
+        lassign $interval start end
+        if {$end > $reached} {
+            set outside [expr {$outside - ($end - max($start, $reached))}]
+            set reached $end
+        }
+    }
+    return $outside
+}
+
+# Every part of a routed shape on another layer, a via's landing pad too, must lie inside a pin's
+# box grown by 1 um. Guides, on a database without routes, are tiles and only have to touch one.
 set routed 0
 set clock_violations 0
+set clock_outside 0
 set allowed_layers {Metal4 Metal5}
 set reach [expr {round(1.0 * $dbu)}]
 dict for {name net} $tree_nets {
@@ -172,20 +207,27 @@ dict for {name net} $tree_nets {
     }
     foreach shape $shapes {
         lassign $shape layer x0 y0 x1 y1 kind
-        if {$layer in $allowed_layers || $kind eq "via"} {
+        if {$layer in $allowed_layers} {
             continue
         }
-        set near_pin 0
-        foreach terminal $terminals {
-            lassign $terminal tx0 ty0 tx1 ty1
-            if {$x0 < $tx1 && $x1 > $tx0 && $y0 < $ty1 && $y1 > $ty0} {
-                set near_pin 1
-                break
+        if {$kind eq "guide"} {
+            set near_pin 0
+            foreach terminal $terminals {
+                lassign $terminal tx0 ty0 tx1 ty1
+                if {$x0 < $tx1 && $x1 > $tx0 && $y0 < $ty1 && $y1 > $ty0} {
+                    set near_pin 1
+                    break
+                }
             }
+            set outside [expr {$near_pin ? 0 : max($x1 - $x0, $y1 - $y0)}]
+        } else {
+            set outside [outside_length $x0 $y0 $x1 $y1 $terminals]
         }
-        if {!$near_pin} {
+        if {$outside > 0} {
             incr clock_violations
-            puts [format "clock: %s on %s at (%.2f %.2f)" $name $layer [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+            set clock_outside [expr {$clock_outside + $outside}]
+            puts [format "clock: %s on %s at (%.2f %.2f), %s, %.2f um outside 1 um of its pins" $name $layer \
+                [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] $kind [expr {$outside / double($dbu)}]]
         }
     }
 }
@@ -194,7 +236,8 @@ if {[dict size $tree_nets] && $routed == 0} {
         "[dict size $tree_nets] nets, none routed" NOT_CHECKED
 } else {
     report_rule clock "clock nets above the leaf level on Metal4 and Metal5" \
-        "$routed of [dict size $tree_nets] nets routed" $clock_violations
+        [format "%d of %d nets routed, %.1f um off" $routed [dict size $tree_nets] [expr {$clock_outside / double($dbu)}]] \
+        $clock_violations
 }
 
 # Rule 2: one site of padding on each side of scan flops and of cells with four or more inputs

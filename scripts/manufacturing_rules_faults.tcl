@@ -8,8 +8,9 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# Clock layers: a trunk that the rule script passed on the same database (RULES_CLEAN, its log)
-# becomes one Metal3 run of 20 um, away from its pins, so that the count grows by at least one
+# Clock layers: two trunks that the rule script passed on the same database (RULES_CLEAN, its log)
+# are rerouted, one as a Metal3 run of 20 um away from its pins, the other as a Metal2 run of 80 um
+# that starts on its driver's output pin. Each must be counted.
 proc drives_registers {net} {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -27,34 +28,50 @@ while {[gets $log line] >= 0} {
     }
 }
 close $log
-set root ""
+set trunks {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [string match clknet_* [$net getName]] && [$net getWire] ne "NULL"
         && ![drives_registers $net] && ![dict exists $failing [$net getName]]} {
-        set root $net
-        break
+        lappend trunks $net
+        if {[llength $trunks] == 2} {
+            break
+        }
     }
 }
-if {$root eq ""} {
-    puts "FAULT: no clock trunk without a violation found"
+if {[llength $trunks] < 2} {
+    puts "FAULT: fewer than two clock trunks without a violation found"
     exit 2
 }
-set driver ""
-foreach iterm [$root getITerms] {
+
+proc reroute {net layer x0 y0 x1 y1} {
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [$::tech findLayer $layer] ROUTED
+    $encoder addPoint $x0 $y0
+    $encoder addPoint $x1 $y1
+    $encoder end
+}
+
+lassign $trunks away at_pin
+foreach iterm [$away getITerms] {
     if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+        lassign [[$iterm getInst] getLocation] x y
     }
 }
-lassign [$driver getLocation] x y
 set y [expr {$y + 30 * $dbu}]
-odb::dbWire_destroy [$root getWire]
-set encoder [odb::dbWireEncoder]
-$encoder begin [odb::dbWire_create $root]
-$encoder newPath [$tech findLayer Metal3] ROUTED
-$encoder addPoint $x $y
-$encoder addPoint [expr {$x + 20 * $dbu}] $y
-$encoder end
-puts "FAULT: [$root getName] rerouted as 20 um of Metal3 at ([expr {$x / double($dbu)}] [expr {$y / double($dbu)}])"
+reroute $away Metal3 $x $y [expr {$x + 20 * $dbu}] $y
+puts "FAULT: [$away getName] rerouted as 20 um of Metal3 at ([expr {$x / double($dbu)}] [expr {$y / double($dbu)}])"
+
+foreach iterm [$at_pin getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+reroute $at_pin Metal2 $x $y [expr {$x + 80 * $dbu}] $y
+puts "FAULT: [$at_pin getName] rerouted as 80 um of Metal2 from its driver's pin at ([expr {$x / double($dbu)}] [expr {$y / double($dbu)}])"
 
 # Padding: the first scan flop moved against its left neighbour
 set moved ""
