@@ -74,6 +74,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # Delay buffers of late clock branches taken out at global route (flow/global_route_post.tcl)
 export CLOCK_BALANCE_GRT ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
+# The router's overflow at the lower channel's east mouth fell from 235 gcells to 1 over its 30
+# congestion iterations on the clean run at 2d53373 and stopped there (GRT-0116, Metal5), so it
+# gets 60.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_post.tcl
