@@ -33,6 +33,36 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
+# Tall strips, whose line numbers pass 65,535. Each run takes minutes, so they stay out of the
+# sign-off command's bench and are built here much as that bench builds its own. The C++ is
+# compiled at -O2, which makes the runs about a third faster.
+BENCH_WRAP := build/bench-wrap
+BENCH_WRAP_TESTS := wrap wrapend
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(*d["files"], *d["bench"]["files"])')
+PIXEL_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+.PHONY: bench-wrap
+bench-wrap:
+	rm -rf $(BENCH_WRAP)
+	mkdir -p $(BENCH_WRAP)
+	verilator --binary --timing -j 4 -O3 -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" --timescale 1ns/1ps \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+		--top-module potoroo_seg_tb --Mdir $(BENCH_WRAP)/obj -o bench $(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.sv $(BENCH_FILES) \
+		> $(BENCH_WRAP)/build.log 2>&1 || { tail -n 20 $(BENCH_WRAP)/build.log; exit 1; }
+	@failed=0; \
+	for test in $(BENCH_WRAP_TESTS); do \
+		log=$(BENCH_WRAP)/$$test.log; start=$$(date +%s); \
+		$(BENCH_WRAP)/obj/bench +verilator+seed+1 +test=$$test +period_ns=$(PIXEL_PERIOD) > $$log 2>&1; status=$$?; \
+		echo "$$test: exit $$status after $$(($$(date +%s) - start)) s"; \
+		if [ $$status -ne 0 ] || grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log \
+			|| [ "$$(grep -v -e '^- ' -e '^$$' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+			failed=1; echo "=== $$test FAILED"; grep -m 20 -e "BENCH FAIL" -e "%Error" $$log; \
+		else echo "=== $$test passed"; fi; \
+	done; \
+	test $$failed -eq 0
+
 # four-state simulation of the RTL in Icarus
 XCHECK := build/xcheck
 xcheck:
@@ -151,7 +181,7 @@ signoff: final
 	@failed=0; \
 	$(MAKE) --no-print-directory views || { failed=1; echo "=== views FAILED"; }; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || failed=1; \
-	for step in scan-check check-rules check-rules-stages check-rules-fault xcheck xcheck-fault clock-report clock-report-fault utilisation views-check views-check-fault; do \
+	for step in bench-wrap scan-check check-rules check-rules-stages check-rules-fault xcheck xcheck-fault clock-report clock-report-fault utilisation views-check views-check-fault; do \
 		$(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \
 	test $$failed -eq 0

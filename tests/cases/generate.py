@@ -914,8 +914,93 @@ def case_testmode():
     return case, {}
 
 
+# Tall strips. A strip of 65,536 lines or more is far too large for a case file, so the bench
+# generates it and takes its expected output from a short strip of the same screen, made of its
+# first and last lines.
+TALL_TOP = 32
+TALL_PERIOD = 8
+TALL_CHROMA = 0x63
+TALL_PATCH = (16, slice(400, 464))
+
+
+def tall_lines(rows, patch_top):
+    """Lines of a tall strip of flat 4x4 dots at a period of 8, blank in a patch of 16 lines by 64 columns."""
+    rows = np.asarray(rows)[:, None]
+    columns = np.arange(LINE)[None, :]
+    dots = (rows % TALL_PERIOD < 4) & (columns % TALL_PERIOD < 4)
+    patch_lines, patch_columns = TALL_PATCH
+    patch = (rows >= patch_top) & (rows < patch_top + patch_lines)
+    patch = patch & (columns >= patch_columns.start) & (columns < patch_columns.stop)
+    luma = np.where(dots & ~patch, 0, 255)
+    return (TALL_CHROMA << 8 | luma).astype(np.uint16)
+
+
+def tall_row(line, height, short_height):
+    """Line of the short strip whose output equals line `line` of the tall strip.
+
+    The top and bottom come from the same lines. A line in between comes from the short strip's
+    last period before its bottom part, which lies below the reach of the strip's first lines and
+    above that of the patch.
+    """
+    bottom = height - (short_height - TALL_TOP)
+    if line < TALL_TOP:
+        return line
+    if line >= bottom:
+        return line - bottom + TALL_TOP
+    return TALL_TOP - TALL_PERIOD + (line - TALL_TOP) % TALL_PERIOD
+
+
+def case_tall(name, height, patch_top, bottom_lines):
+    # The short strip joins the tall strip's first 32 lines to its last ones in step with the
+    # screen's period, so it is one whole screen with the patch near its end. Its bottom part
+    # starts 40 lines or more above the patch.
+    if (height - bottom_lines - TALL_TOP) % TALL_PERIOD:
+        raise SystemExit(f"{name}: the bottom part is out of step with the screen")
+    case = Case(name)
+    config = default_config()
+    rows = np.r_[0:TALL_TOP, height - bottom_lines:height]
+    short = tall_lines(rows, patch_top)
+    classes = case.strip(short, config)
+    short_height = short.shape[0]
+    short_patch = patch_top - (height - bottom_lines) + TALL_TOP
+
+    # the mapping, held against the model on a strip with a longer middle
+    words = np.array(case.expected).reshape(short_height, LINE) & 0xF_FFFF
+    longer_height = short_height + 32 * TALL_PERIOD
+    longer = tall_lines(np.r_[0:TALL_TOP + 32 * TALL_PERIOD, height - bottom_lines:height], patch_top)
+    longer_out, longer_classes = potoroo.process_strip(longer, config)
+    longer_words = longer_classes.astype(np.int64) << 16 | longer_out
+    for line in range(longer_height):
+        if not np.array_equal(longer_words[line], words[tall_row(line, longer_height, short_height)]):
+            raise SystemExit(f"{name}: line {line} of a strip of {longer_height} lines is not line "
+                             f"{tall_row(line, longer_height, short_height)} of the short strip")
+
+    # the patch starts contone and the regularisation fills it
+    peak_map = potoroo.peaks(short)
+    edges, colour = potoroo.features(short, config)
+    initial = potoroo.initial_labels(edges, colour, potoroo.estimates(peak_map), config)
+    patch_rows = slice(short_patch // 4, (short_patch + TALL_PATCH[0]) // 4)
+    patch_columns = slice(TALL_PATCH[1].start // 4, TALL_PATCH[1].stop // 4)
+    if not (initial[patch_rows, patch_columns] == 0).any():
+        raise SystemExit(f"{name}: no block of the patch is contone before the regularisation")
+    if (classes[::4, ::4][patch_rows, patch_columns] == 0).any():
+        raise SystemExit(f"{name}: a block of the patch is still contone after the regularisation")
+    return case, {"classes": [1, 11]}
+
+
+def case_wrap():
+    # 65,560 lines with the patch across line 65,536
+    return case_tall("wrap", 65560, 65528, 72)
+
+
+def case_wrapend():
+    # The strip ends 9 lines before the wrap, so only the drain's line numbers pass 65,535.
+    return case_tall("wrapend", 65527, 65504, 71)
+
+
 CASES = [case_workload, case_stalls, case_classes, case_edges, case_framing, case_registers, case_resets,
-         case_regions, case_estimator, case_backtoback, case_commitwrites, case_flatdots, case_ties, case_testmode]
+         case_regions, case_estimator, case_backtoback, case_commitwrites, case_flatdots, case_ties, case_testmode,
+         case_wrap, case_wrapend]
 
 
 def main():
