@@ -143,16 +143,25 @@ remove_fillers
 # (flow/detail_route_pre.tcl): a detailed route in a session of its own read the release run's
 # ECO database against it and ripped up trunks at 203 Metal1 spacing violations beside the rails.
 
+# A round that leaves exactly the places of the round before gains nothing, and the rounds stop:
+# on the clean run at 64743d2 the route stage's rounds 2 and 3 left the same 43 places on 7 trunks.
 set route_args {-droute_end_iter 64 -verbose 1}
+set previous {}
 for {set round 1} {1} {incr round} {
     write_db $work/round$round.odb
     set names [trunk_places openroad $rules $work/round$round.odb $work/round$round.rules.log]
     set places [tcl::mathop::+ 0 {*}[dict values $names]]
     utl::info FLW 891 "Round $round: $places clock-layer places on [dict size $names] trunks."
-    if {$places == 0 || $round > $::env(TRUNK_ROUNDS)} {
+    set found [lsort -stride 2 -index 0 $names]
+    set stuck [expr {$round > 1 && $found eq $previous}]
+    set previous $found
+    if {$places == 0 || $round > $::env(TRUNK_ROUNDS) || $stuck} {
         file delete $work/round$round.odb
+        if {$stuck && $places} {
+            utl::warn FLW 913 "Round [expr {$round - 1}] left the places of the round before it."
+        }
         if {$places} {
-            utl::warn FLW 905 "$places clock-layer places left after $::env(TRUNK_ROUNDS) rounds."
+            utl::warn FLW 905 "$places clock-layer places left after [expr {$round - 1}] rounds."
         }
         break
     }
