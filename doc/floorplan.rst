@@ -403,7 +403,7 @@ routed, and a rule left out is reported as not selected.
      - Counted as
    * - clock nets above the leaf level on Metal4 and Metal5 only, except vias to pins
      - the global router's clock layers (``flow/fastroute.tcl``); from 2ec72bd the trunk pass before detailed routing (``flow/clock_layers.tcl``), which routes the trunks alone on Metal4 and Metal5 in a copy of the block and copies their wires in; and from f68c562 the trunk repair after the route stage and each ECO step (``flow/clock_trunk_repair.tcl``), which takes the wires off every trunk that the rule script counts and routes them again with the range narrowed to Metal4 and Metal5; and from b557421 the trunk stage after the ECO (``flow/trunk_stage.tcl``), which routes those trunks on Metal4 and Metal5 in a copy of the block where the other nets' wires are obstructions, copies their wires and guides in, routes the signal nets beside them again and mends the rest in the flow's range, in rounds; from 6530846 the tree builder's rule of double spacing taken off every net before the detailed route (``flow/detail_route_pre.tcl``), which was the cause of most places at the route stage; from 19c2a02 the ECO's relay and split nets made clock nets for the router; from 283fdf1 the trunk stage at the end of each ECO step, in place of the trunk repair there
-     - every wire or route guide of such a net on another layer, more than 1 um from its own pins
+     - every routed shape of such a net on another layer, a via's landing pad included, with any part outside its own pins' boxes grown by 1 um, and the length outside; before detailed routing, every route guide on another layer that touches no grown pin box
    * - one site of padding on each side of scan flops and cells with four or more inputs
      - ``set_placement_padding`` of one site on each side before every legalisation (``flow/padding.tcl``), the clock tree stage included, and the ECO's legalisation rounds; the antenna repair places its diodes without it, so from 6530846 the cells that it leaves short move in a legalisation with every other cell locked and their nets are routed again (``flow/route_padding.tcl``), after the route stage's antenna repair, and from 19c2a02 after every detailed route with an antenna repair (the trunk repair and each round of the trunk stage)
      - every such cell with less than one site to a neighbour in its row (fill and decap count as free)

@@ -537,8 +537,9 @@ The product's yield review sets three rules, which the flow applies on top of th
      - Counted by the script as
      - Block, final database of the release run at f68c562
    * - clock nets above the leaf level use Metal4 and Metal5 only, except for vias to pins
-     - every wire, or route guide before detailed routing, of such a net on another layer, more
-       than 1 um from one of the net's own pins
+     - every routed shape of such a net on another layer, a via's landing pad included, with any
+       part outside the net's own pins' boxes grown by 1 um, and the length outside (before detailed
+       routing, every route guide on another layer that touches no grown pin box)
      - 152 places on 45 of 1,094 nets, all routed (193 in the clean run at eb55b5b)
    * - one placement site of padding on each side of scan flops and of cells with four or more inputs
      - every such cell with less than one site to its neighbour in the row, where fill and decap
@@ -578,9 +579,10 @@ the verdict. ``make check-rules-stages`` uses it after each stage of the flow th
 padding and reserved tracks after placement, the tree and global route, and all three rules after
 detailed route, the ECO and the final stage, with one log for each in ``build/flow/logs-own``.
 ``make check-rules-fault`` plants one violation of each rule in memory on the final database
-(``scripts/manufacturing_rules_faults.tcl``: the clock root net rerouted as 20 um of Metal3, one
-scan flop moved against its left neighbour, one reserved track's blockage removed) and passes only
-when the script fails with a count on every rule. ``make signoff`` runs all three targets.
+(``scripts/manufacturing_rules_faults.tcl``: one clock trunk rerouted as 20 um of Metal3 away from
+its pins and another as 80 um of Metal2 that starts on its driver's pin, one scan flop moved against
+its left neighbour, one reserved track's blockage removed) and passes only when the script fails with
+a count on every rule and names both trunks among its places. ``make signoff`` runs all three targets.
 On the final database of the clean run it began and ended as follows:
 
 .. code-block:: text

@@ -82,7 +82,7 @@ Verilator, Icarus Verilog, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_
 | `make check-floorplan` | holds the placed database and the flow's settings to the floorplan and scan targets |
 | `make check-rules` | the three manufacturability rules on the final database, each with its violation count |
 | `make check-rules-stages` | the same rules after every stage that legalises cells, the clock rule from detailed routing on |
-| `make check-rules-fault` | the rule script on the final database with one violation of each rule planted, which must count more on every rule |
+| `make check-rules-fault` | the rule script on the final database with planted violations (two clock trunks, one of them a long Metal2 run from its driver's pin, one scan flop, one reserved track), which must count more on every rule and name both trunks |
 | `make scan-check` | shifts a pattern through every chain of the final netlist (`SCAN_DB=` for another database) |
 | `make clock-report` | insertion delay, skew and the SRAM taps' lead of both clocks at the slow, typical and fast corners (`make clock-report-fault` sees it fail on the placed database) |
 | `make utilisation` | utilisation over the L-shaped core of the final database |
