@@ -40,19 +40,27 @@ eco: route
 
 ECO_RUN = POTOROO_SDC=constraints/potoroo_seg.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
-TRUNK_ROUNDS ?= 4
+TRUNK_ROUNDS ?= 1
+TRUNK_SESSIONS ?= 4
 TRUNK_RUN = $(ECO_RUN) TRUNK_ROUNDS=$(TRUNK_ROUNDS) NUM_CORES=$(FLOW_THREADS)
-# The trunk stage (flow/trunk_stage.tcl) from $(1) to $(2), with work folder and log $(3). Where its
-# rounds leave places (FLW-0905), the stage runs once more in a new session on its own result: the
-# rounds after the second in one session left the same places on the clean runs at 7af5838 and
-# d54b3b6, and the first round of the next session routed them.
-TRUNK_STEP = $(TRUNK_RUN) TRUNK_IN=$(1) TRUNK_OUT=$(2) TRUNK_DIR=$(3) $(OPENROAD) flow/trunk_stage.tcl \
-	> $(3).log 2>&1 || { tail -40 $(3).log; exit 1; }; \
-	if grep -q "FLW-0905" $(3).log; then \
-		$(TRUNK_RUN) TRUNK_IN=$(2) TRUNK_OUT=$(2).again TRUNK_DIR=$(3)_again $(OPENROAD) flow/trunk_stage.tcl \
-			> $(3)_again.log 2>&1 || { tail -40 $(3)_again.log; exit 1; }; \
-		mv $(2).again $(2); \
-	fi
+# The trunk stage (flow/trunk_stage.tcl) from $(1) to $(2), with work folder and log $(3) (then
+# $(3)_2 and so on), one round in each OpenROAD session. In one session the rounds after the first
+# gained nothing or lost ground: 106, 43, 43 places in the route stage's rounds on the clean run at
+# 64743d2, and 499, 180, 202 after its ECO drivers step, while a new session's first round took 43
+# places to 1, and a third session on that result took 1 to 0. The sessions go on while places are
+# left and a session leaves fewer than it found, up to TRUNK_SESSIONS.
+TRUNK_STEP = in=$(1); dir=$(3); \
+	for session in $$(seq 1 $(TRUNK_SESSIONS)); do \
+		[ $$session -eq 1 ] || dir=$(3)_$$session; \
+		$(TRUNK_RUN) TRUNK_IN=$$in TRUNK_OUT=$(2).session TRUNK_DIR=$$dir $(OPENROAD) flow/trunk_stage.tcl \
+			> $$dir.log 2>&1 || { tail -40 $$dir.log; exit 1; }; \
+		mv $(2).session $(2); in=$(2); \
+		grep -q "FLW-0905" $$dir.log || break; \
+		found=$$(sed -n 's/.*FLW-0891\] Round 1: \([0-9]*\) .*/\1/p' $$dir.log); \
+		left=$$(sed -n 's/.*FLW-0905\] \([0-9]*\) .*/\1/p' $$dir.log); \
+		[ -n "$$found" ] && [ -n "$$left" ] || { echo "trunk stage: no count in $$dir.log"; exit 1; }; \
+		[ $$left -lt $$found ] || break; \
+	done
 TRUNK_SCRIPTS = flow/trunk_stage.tcl flow/wire_copy.tcl flow/fastroute.tcl flow/padding.tcl flow/route_padding.tcl \
 	scripts/manufacturing_rules.tcl
 # The route stage ends with the trunk stage too, on the filled database: the in-session trunk
