@@ -356,3 +356,33 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 0
      - 55.6%
      - clock-balance.rst
+   * - clean run at 2d53373 (RTL of 5a287c9, corrected clock-layer count, trunk step's second session), stopped by one Metal5 overflow in global route
+     - 2d53373
+     - global route
+     -
+     -
+     -
+     - 1
+     -
+     -
+     - line-wrap-and-pin-reach.rst
+   * - clean run at 39717f3 (60 congestion iterations), stopped by a Metal5 short with a reserved track above bank 2 in the route stage
+     - 39717f3
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 5
+     -
+     - line-wrap-and-pin-reach.rst
+   * - clean run at 64743d2 (Metal5 blocked over the SRAMs' edge rows), stopped in its route stage's trunk step and resumed at b33ab4e, stopped in its ECO drivers step and resumed at 2c64b01
+     - 64743d2, b33ab4e, 2c64b01
+     - ECO drivers step (not finished when recorded)
+     -
+     -
+     -
+     - 0
+     - 0 after the route stage
+     -
+     - line-wrap-and-pin-reach.rst

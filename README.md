@@ -17,17 +17,22 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The block is **not signed off**.
-The latest clean run, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of d54b3b6 ([runs/clock-balance.rst](runs/clock-balance.rst)), got **SIGNOFF PASS** from the sign-off command in both modes at every corner, DRC, LVS and the lock included (31 passed; frozen, levels and record not applicable), and wrote [runs/signoff.csv](runs/signoff.csv).
-On that run our clock report passes at every corner, the scan shift, four-state and view checks pass, and the rule script counts 0, 0 and 0 after the route stage, on the final database and after every trunk step.
-Our own checks fail in one place: the rule script counts 13 clock-layer places on one trunk on the ECO's database (`5_4_eco.odb`), which four rounds of the trunk stage in that session left and the first round of the next trunk step routed.
+The block is **not signed off**, and the signed-off layout is not yet the current design.
 
-d54b3b6 ends the route stage with the trunk stage (b2c64a5), which took the places that aaaaa02 left there; feeds the ECO's relays from their driver's input net (7af5838), so that they add no buffer level; and takes delay buffers out above late clock branches at global route and in the ECO (`flow/clock_balance.tcl`, 2980b32 and d54b3b6).
-Against the clean run at aaaaa02 ([runs/clean-run-aaaaa02.rst](runs/clean-run-aaaaa02.rst)) setup went from +0.056 to +0.106 ns, hold from +0.022 to +0.048 ns, and skew at the slow corner from 0.92 to 0.66 ns, still over the 0.5 ns of the clock budget.
-The clean run at 7af5838, without the clock balance, also got SIGNOFF PASS (+0.040 ns, +0.019 ns, 0.84 ns of skew, 1 place on the ECO's database).
+Two changes since the last signed-off layout need a new one ([runs/line-wrap-and-pin-reach.rst](runs/line-wrap-and-pin-reach.rst)):
+- RTL (5a287c9): strips whose line numbers pass 65,535 lost the labels of the 13 rows before the wrap, left block row 16,383 unregularised and put `pix_out_strip_start` on output line 65,536. The testbench runs `test=wrap` and `test=wrapend` (`make bench-wrap`) fail on the RTL before the change and pass on it. The sign-off command's bench, coverage and mutant checks pass on it (CI at 64743d2).
+- The clock-layer rule script (2d53373) took any Metal1 to Metal3 shape that touched a grown pin box as a via to the pin, so a run starting at a pin passed at any length. It now counts every part of such a shape outside the grown boxes, and the trunk stage uses the same count. A planted run of 80 um from a pin is counted, where the old script counted none.
+
+The clean run on these changes, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of 64743d2, routed globally and in detail without overflow or violations after two fixes found on the way (60 congestion iterations at 39717f3, Metal5 blocked over the SRAMs' edge rows at 64743d2).
+With the corrected count, its detailed route left 111 clock-layer places on 18 trunks, which the route stage's trunk step took to 1 place on 1 trunk (a third session, tried in a scratch folder, took it to 0).
+After the ECO's drivers step the count was 499 places on 45 trunks, and rounds in one session went 499, 180, 202. The run was stopped there and goes on from its route stage's result at 2c64b01, which runs one round in each session.
+**That run had not finished when this README was written**, so there is no sign-off, timing, rule or clock figure yet for the current design.
+
+The last signed-off layout is the clean run at d54b3b6, built from the RTL before 5a287c9 ([runs/clock-balance.rst](runs/clock-balance.rst)). It got **SIGNOFF PASS** from the sign-off command in both modes at every corner, DRC, LVS and the lock included (31 passed; frozen, levels and record not applicable), and wrote [runs/signoff.csv](runs/signoff.csv).
+Our clock report, scan shift, four-state and view checks passed on it. Its rule counts (0 after the route stage and on the final database, 13 on the ECO's database) were made with the old count and do not show that the clock-layer rule holds.
 Release 1.0 (tag `v1.0`) is still the release run at f68c562 ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
-Every figure below comes from the clean run at d54b3b6 unless its row names another run (records in [runs/](runs/README.rst)). Commits after d54b3b6 change only documents, run records, the pending list, `runs/signoff.csv` and the layout picture.
+Every figure below comes from the clean run at d54b3b6, on the RTL before 5a287c9 and with the old clock-layer count, unless its row names another run (records in [runs/](runs/README.rst)). None of them has been measured on the current design.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -49,21 +54,26 @@ Every figure below comes from the clean run at d54b3b6 unless its row names anot
 | SIGNOFF PASS | SIGNOFF PASS (31 passed; frozen, levels and record not applicable), in the run that wrote runs/signoff.csv | clean run, d54b3b6 |
 
 Open items (signoff/pending):
-- The clock-layer rule on the ECO's database: 13 places on one trunk at d54b3b6 (1 at 7af5838), which four rounds of the trunk stage in the ECO's repair step left and the first round of the next trunk step routed. The route stage's places are closed (2 to 0 at d54b3b6). A second session of the trunk stage where the first ends with places left is the fix in view; it has not been written or run.
+- The clock-layer rule with the corrected count: 1 place on 1 trunk after the route stage of the clean run at 64743d2, 202 places on 31 trunks in the ECO's drivers step when that run was stopped. The cause found so far: the block's detailed route, after the trunk stage copies the trunks in, takes pieces near their pins down to Metal2 and Metal3 again, and later rounds in the same OpenROAD session repeat that, while a new session's first round does not. Three changes were made (the trunk stage's second session, its stop on a round without gain, one round a session); the last is in the run that is still going. The rule is missed until a run shows otherwise.
 - The `clk_pix` skew of 0.66 ns at the slow corner (d54b3b6) is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.34 ns against 0.25 ns at the fast corner). The late branches are traced in [runs/clock-balance.rst](runs/clock-balance.rst): nets of the ungated tree detour round the banks, where the tree builder's estimate sees a straight wire; the clock balance took 29 delay buffers out for them, and what it cannot reach are deep gated branches with no delay buffer of their own, such as `peak_detect`'s, spread over 1560 um. Timing and clock slew pass with it.
+- Sign-off of the current design (RTL at 5a287c9, flow at 2c64b01) has not been run to the end, so the sign-off command's verdict on it is unknown.
 
 Listed weaknesses:
 - Three mutant survivors, an inverted peak-map clock, the window side's `stage2_first` without a reset, and the capture enable of bank 2 held on, are argued cycle by cycle in [runs/mutant-survivors.rst](runs/mutant-survivors.rst), without a formal proof.
 - The sign-off command's RTL comparison rests 36 of its 32,125 compare points on 20,000 random cycles.
 - The figures in doc/integration.rst were measured on the clean run at eb55b5b and not again on a later block.
 - The clean run at 249a28e ran its sign-off without the lock check; the copy of the limits was compared with the locked limits by our own byte comparison only.
-- The trunk stage's rounds do not always reach zero: rounds after the second in one session leave the same places (7 at 7af5838 after the ECO's drivers step, 6 and 13 at d54b3b6), which the next step's first round takes.
+- The trunk stage's rounds in one session gain nothing after the first (7af5838, d54b3b6, 64743d2); why a new session does better was not traced.
+- `make bench-wrap` takes about 14 minutes and runs in `make signoff`, not in CI.
+- The classifier's assertions and the regulariser's drain were mended by reasoning for strips that end in the first few lines after the wrap (heights 65,537 to 65,540); no bench run has such a height.
+- The acknowledge bound after `rst_reg_n` falls or `clk_reg` stops during a pixel reset's hand-over (interface, Resets) was counted from the bridge's synchroniser stages, not simulated.
+- The route stage of the current design was resumed twice in one build (runs/line-wrap-and-pin-reach.rst): its stages up to the filled route database come from 64743d2, and its route-stage trunk step ran with b33ab4e's two sessions.
 - Setup margin at sign-off is +0.106 ns at d54b3b6, against +0.165 ns at 6530846 before the clones.
 - The ECO's walk from a tree net to its port (`flow/eco.tcl`) repeats the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script; they were left apart so that the flow stays as the runs built it. The clock balance's loop in `flow/global_route_post.tcl` and `flow/eco.tcl` is also written twice.
 - The timed and excepted endpoints differ from the release run's (42,695 and 5,104 at d54b3b6 against 42,679 and 5,108), which was not traced.
 
-Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the four changes since, each with its reason, the bench with its figures, coverage and mutants, the constraints of both modes,
-the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, the ECO stage, setup, hold, slew and capacitance at every corner, the RTL comparison, reserved tracks, the padding rule after every stage, the clock-layer rule after the route stage, every trunk step and on the final database, the SRAM clock leads, the hand-off views and their checks, and CI (`make ci`).
+Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the five changes since, each with its reason, the bench with its figures, coverage and mutants, the tall-strip runs, the constraints of both modes,
+the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, the ECO stage, setup, hold, slew and capacitance at every corner, the RTL comparison, reserved tracks, the padding rule after every stage (d54b3b6), the SRAM clock leads, the hand-off views and their checks, and CI (`make ci`).
 
 ## Building
 
@@ -75,6 +85,7 @@ Verilator, Icarus Verilog, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_
 |---|---|
 | `make ci` | the test command: model self-test, bench data check, signoff's function checks (lock, design, bench, coverage, mutants), the four-state check and its fault, the flow through placement, signoff's early check on the placed database, the floorplan and scan target check, and the scan shift simulation and its fault on the placed database |
 | `make bench` | signoff's bench on the RTL |
+| `make bench-wrap` | the testbench's tall-strip runs (`test=wrap`, 65,560 lines, and `test=wrapend`, 65,527 lines), about 14 minutes |
 | `make model-check` | the reference model's self-test |
 | `make vectors` | regenerates the bench data in tests/cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `trunks`, `final` | the flow stages, each saving its database under build/flow/results (`eco` repairs the routed block with the sign-off extraction, `trunks` routes clock trunks that run on Metal2 or Metal3 again on Metal4 and Metal5, and runs by default between `eco` and `final`; `TRUNK_STAGE=0` leaves it out) |
