@@ -131,3 +131,29 @@ What this record does not show
 The run at 2c64b01 had not reached the ECO's repair step, the final stage or sign-off when this record was
 written, so it gives no timing, clock, rule or sign-off figure of the finished block. The stops and resumes
 mean that the run is not a single clean run from one commit.
+
+Trunk sessions at 2c64b01
+-------------------------
+
+The places counted at the start and end of each session (``FLW-0891``, rounds 1 and 2), as the run went on
+from the route stage's result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Sessions, places found and left
+   * - ECO drivers step
+     - 499 to 180, 180 to 173, 173 to 31, 31 to 25
+   * - ECO repair step
+     - 33 to 40 (the sessions stop when one gains nothing)
+   * - trunk stage after the ECO (5_5)
+     - 40 to 51
+   * - its repair step (5_6)
+     - 51 to 26, 26 to 13, 13 to 24
+   * - last trunk stage (5_7)
+     - 24 to 25
+
+So one round a session gains more than rounds in one session (499 to 25 in four sessions, against 499, 180
+and 202 in one), but the steps after the ECO's repair put places back, and the last step leaves 25. The
+final stage and sign-off had not run when this table was written.
