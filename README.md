@@ -26,7 +26,7 @@ Two changes since the last signed-off layout need a new one ([runs/line-wrap-and
 The clean run on these changes, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of 64743d2, routed globally and in detail without overflow or violations after two fixes found on the way (60 congestion iterations at 39717f3, Metal5 blocked over the SRAMs' edge rows at 64743d2).
 With the corrected count, its detailed route left 111 clock-layer places on 18 trunks, which the route stage's trunk step took to 1 place on 1 trunk (a third session, tried in a scratch folder, took it to 0).
 After the ECO's drivers step the count was 499 places on 45 trunks, and rounds in one session went 499, 180, 202. The run was stopped there and goes on from its route stage's result at 2c64b01, which runs one round in each session.
-**That run had not finished when this README was written**, so there is no sign-off, timing, rule or clock figure yet for the current design.
+**That run had reached its last trunk step, with 25 places left, but not the final stage or sign-off, when this README was written**, so there is no sign-off, timing, rule or clock figure yet for the current design.
 
 The last signed-off layout is the clean run at d54b3b6, built from the RTL before 5a287c9 ([runs/clock-balance.rst](runs/clock-balance.rst)). It got **SIGNOFF PASS** from the sign-off command in both modes at every corner, DRC, LVS and the lock included (31 passed; frozen, levels and record not applicable), and wrote [runs/signoff.csv](runs/signoff.csv).
 Our clock report, scan shift, four-state and view checks passed on it. Its rule counts (0 after the route stage and on the final database, 13 on the ECO's database) were made with the old count and do not show that the clock-layer rule holds.
@@ -54,7 +54,7 @@ Every figure below comes from the clean run at d54b3b6, on the RTL before 5a287c
 | SIGNOFF PASS | SIGNOFF PASS (31 passed; frozen, levels and record not applicable), in the run that wrote runs/signoff.csv | clean run, d54b3b6 |
 
 Open items (signoff/pending):
-- The clock-layer rule with the corrected count: 1 place on 1 trunk after the route stage of the clean run at 64743d2, 202 places on 31 trunks in the ECO's drivers step when that run was stopped. The cause found so far: the block's detailed route, after the trunk stage copies the trunks in, takes pieces near their pins down to Metal2 and Metal3 again, and later rounds in the same OpenROAD session repeat that, while a new session's first round does not. Three changes were made (the trunk stage's second session, its stop on a round without gain, one round a session); the last is in the run that is still going. The rule is missed until a run shows otherwise.
+- The clock-layer rule with the corrected count: 1 place on 1 trunk after the route stage of the clean run at 64743d2, and, with one round a session at 2c64b01, 25 after the ECO's drivers step and 25 after the last trunk step (runs/line-wrap-and-pin-reach.rst). The cause found so far: the block's detailed route, after the trunk stage copies the trunks in, takes pieces near their pins down to Metal2 and Metal3 again, and later rounds in the same OpenROAD session repeat that, while a new session's first round does not. Three changes were made (the trunk stage's second session, its stop on a round without gain, one round a session); the last is in the run that is still going. The rule is missed until a run shows otherwise.
 - The `clk_pix` skew of 0.66 ns at the slow corner (d54b3b6) is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.34 ns against 0.25 ns at the fast corner). The late branches are traced in [runs/clock-balance.rst](runs/clock-balance.rst): nets of the ungated tree detour round the banks, where the tree builder's estimate sees a straight wire; the clock balance took 29 delay buffers out for them, and what it cannot reach are deep gated branches with no delay buffer of their own, such as `peak_detect`'s, spread over 1560 um. Timing and clock slew pass with it.
 - Sign-off of the current design (RTL at 5a287c9, flow at 2c64b01) has not been run to the end, so the sign-off command's verdict on it is unknown.
 
