@@ -32,6 +32,15 @@ source [file join [file dirname [info script]] fastroute.tcl]
 source [file join [file dirname [info script]] global_route_pre.tcl]
 
 # Parasitics of the routed block
+# Placement estimates first, so that the resizer estimates each net that it changes: with the
+# extraction alone, a net that a buffer splits keeps its old wire on the new stub and has no wire
+# at all on the part that the buffer drives. On the final database of the clean run at 64743d2,
+# a buffer put on net15891 (seven loads over 1.5 mm) left that net at 0.000 pF of wire, and with
+# the estimates first it got 0.289 pF against 0.222 pF extracted before. The repair steps of that
+# run had built fanout trees of sg13g2_buf_1 on such nets, ended at +0.10 ns on their own timing
+# and gave -3.32 ns and -2.28 ns on the next extraction. read_spef then replaces the estimates of
+# every extracted net.
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 puts "Before the ECO:"
@@ -404,6 +413,131 @@ foreach inst [$block getInsts] {
     incr retapped
 }
 utl::info FLW 874 "$retapped SRAM clock taps moved."
+
+# Leaf buffers of port registers
+# The sign-off command holds the registers on port paths within 0.5 ns of the mean arrival of
+# all registers at every corner. The tree builder balances all sinks alike, and on the clean run
+# at 64743d2 the ungated tree reached pixel_input's input registers over two long nets and 0.7 ns
+# after the mean at the slow corner (entry[12] at 3.437 ns, mean 2.737 ns; 65 of 112 registers
+# over), already 0.6 ns after it on the route stage's database. Here a leaf buffer (one that
+# drives registers only) whose port registers lie more than 0.3 ns from the mean moves its input
+# to the net of clk_pix's buffered tree that brings them nearest to the mean, estimated as for
+# the SRAM taps above: the buffer's delay as it is now, plus 0.1 ns a millimetre for a longer
+# input wire, which the choice pays twice. A tap keeps its fanout within the limit of 8. The
+# next extraction measures the result (the repair step runs twice).
+# Port registers: the registers at the ends of the paths from the pixel ports (the ports that the
+# constraints time against clk_pix with input and output delays) and the starts of those to them.
+# Clock gates are not registers here. Only leaf buffers of the buffered tree from the clk_pix port
+# move, to nets of that same tree, so that no register leaves its clock gate.
+proc eco_register_of {pin} {
+    if {$pin eq "NULL" || $pin eq ""} {
+        return ""
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL"} {
+        return ""
+    }
+    return $inst
+}
+set port_registers [dict create]
+foreach port [concat [get_ports pix_in_*] [get_ports pix_out_*]] {
+    if {[get_property $port direction] eq "input"} {
+        set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+    } else {
+        set paths [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+    }
+    foreach path_end $paths {
+        if {[$path_end is_unconstrained]} {
+            continue
+        }
+        # One end of the path is the port, the other the register
+        set pins [[$path_end path] pins]
+        foreach pin [list [lindex $pins 0] [lindex $pins end]] {
+            set inst [eco_register_of $pin]
+            if {$inst ne ""} {
+                dict set port_registers $inst 1
+            }
+        }
+    }
+}
+set leaves [dict create]
+dict for {inst one} $port_registers {
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+            set clock_pin $iterm
+        }
+    }
+    if {$clock_pin eq ""} {
+        continue
+    }
+    set arrival [eco_slow_arrival "[$inst getName]/[[$clock_pin getMTerm] getName]"]
+    lassign [clock_ends [$clock_pin getNet]] driver sinks
+    if {$arrival eq "" || $driver eq "" || [[$driver getMTerm] getName] ne "X"} {
+        continue
+    }
+    dict lappend leaves [$driver getInst] $arrival
+}
+utl::info FLW 914 "[dict size $port_registers] port registers of clk_pix on [dict size $leaves] leaf buffers."
+set port_retapped 0
+dict for {inst arrivals} $leaves {
+    set output_net [[$inst findITerm X] getNet]
+    lassign [clock_ends $output_net] driver sinks
+    set leaf 1
+    foreach iterm $sinks {
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+            set leaf 0
+        }
+    }
+    set worst [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $register_mean)}}]]
+    if {!$leaf || $worst <= 0.3 || [eco_buffered_from [[$inst findITerm A] getNet]] ne "clk_pix"} {
+        continue
+    }
+    set pin_arrival [eco_slow_arrival "[$inst getName]/X"]
+    set input [$inst findITerm A]
+    set current [$input getNet]
+    lassign [clock_ends $current] current_driver current_sinks
+    if {$pin_arrival eq "" || $current_driver eq ""} {
+        continue
+    }
+    set current_arrival [eco_slow_arrival "[[$current_driver getInst] getName]/X"]
+    if {$current_arrival eq ""} {
+        continue
+    }
+    set delay [expr {$pin_arrival - $current_arrival}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    lassign [[$current_driver getInst] getLocation] x y
+    set current_distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
+    set choice ""
+    foreach tap $taps {
+        lassign $tap net arrival x y
+        lassign [clock_ends $net] tap_driver tap_sinks
+        if {$net eq $current || $net eq $output_net || [llength $tap_sinks] >= 8} {
+            continue
+        }
+        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
+        set shift [expr {$arrival + $delay + 0.0001 * max(0.0, $distance - $current_distance) - $pin_arrival}]
+        set miss [tcl::mathfunc::max {*}[lmap a $arrivals {expr {abs($a + $shift - $register_mean)}}]]
+        set score [expr {$miss + 0.0001 * max(0.0, $distance - $current_distance)}]
+        if {$choice eq "" || $score < $choice_score} {
+            set choice $net
+            set choice_score $score
+            set choice_miss $miss
+        }
+    }
+    utl::info FLW 915 [format "%s: %d port registers up to %.3f ns from the mean (%.3f ns), tapped at %s." \
+        [$inst getName] [llength $arrivals] $worst $register_mean [$current getName]]
+    if {$choice eq "" || $choice_miss >= $worst} {
+        utl::warn FLW 916 "[$inst getName]: no tap brings its port registers nearer to the mean."
+        continue
+    }
+    $input disconnect
+    $input connect $choice
+    utl::info FLW 917 [format "%s: tap moved from %s to %s, port registers up to %.3f ns from the mean estimated." \
+        [$inst getName] [$current getName] [$choice getName] $choice_miss]
+    incr port_retapped
+}
+utl::info FLW 918 "$port_retapped leaf buffers of port registers moved."
 
 # Slew, capacitance and fanout of signal nets, then setup and hold
 # Slew and capacitance keep a tenth of their limits and setup 0.1 ns, because the routes of the

@@ -76,7 +76,9 @@ $(ROUTE_TRUNK_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb $(TRUNK_SCRIPTS)
 
 # Each ECO step ends with the trunk stage on its output, so that the trunks that its incremental
 # route took down to Metal2 or Metal3 are on Metal4 and Metal5 again in the step's own database.
-$(ECO_RESULT): $(ROUTE_TRUNK_RESULT) flow/eco.tcl flow/clock_balance.tcl $(TRUNK_SCRIPTS)
+# The two steps are targets of their own, so that a change to the repair step alone restarts there.
+ECO_DRIVERS_RESULT = $(FLOW_RESULTS)/5_4_eco_drivers.odb
+$(ECO_DRIVERS_RESULT): $(ROUTE_TRUNK_RESULT) flow/eco.tcl flow/clock_balance.tcl $(TRUNK_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/logs-own
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -nt $< || signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_3_trunks --out build/signoff/eco-drivers || true
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef
@@ -85,6 +87,9 @@ $(ECO_RESULT): $(ROUTE_TRUNK_RESULT) flow/eco.tcl flow/clock_balance.tcl $(TRUNK
 		> $(FLOW_WORK)/logs-own/5_4_eco_drivers.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_4_eco_drivers.log; exit 1; }
 	$(call TRUNK_STEP,$(FLOW_WORK)/logs-own/5_4_eco_drivers_routed.odb,$(FLOW_RESULTS)/5_4_eco_drivers.odb,$(FLOW_WORK)/logs-own/5_4_eco_drivers_trunks)
 	rm -f $(FLOW_WORK)/logs-own/5_4_eco_drivers_routed.odb
+
+$(ECO_RESULT): $(ECO_DRIVERS_RESULT) flow/eco.tcl $(TRUNK_SCRIPTS)
+	mkdir -p $(FLOW_WORK)/logs-own
 	-signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_4_eco_drivers --out build/signoff/eco-repair
 	test -s build/signoff/eco-repair/parasitics/slow_1p08V_125C.spef
 	$(ECO_RUN) ECO_STEP=repair ECO_IN=$(FLOW_RESULTS)/5_4_eco_drivers.odb ECO_OUT=$(FLOW_WORK)/logs-own/5_4_eco_repair_routed.odb \
