@@ -32,15 +32,6 @@ source [file join [file dirname [info script]] fastroute.tcl]
 source [file join [file dirname [info script]] global_route_pre.tcl]
 
 # Parasitics of the routed block
-# Placement estimates first, so that the resizer estimates each net that it changes: with the
-# extraction alone, a net that a buffer splits keeps its old wire on the new stub and has no wire
-# at all on the part that the buffer drives. On the final database of the clean run at 64743d2,
-# a buffer put on net15891 (seven loads over 1.5 mm) left that net at 0.000 pF of wire, and with
-# the estimates first it got 0.289 pF against 0.222 pF extracted before. The repair steps of that
-# run had built fanout trees of sg13g2_buf_1 on such nets, ended at +0.10 ns on their own timing
-# and gave -3.32 ns and -2.28 ns on the next extraction. read_spef then replaces the estimates of
-# every extracted net.
-estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 puts "Before the ECO:"
@@ -365,6 +356,7 @@ foreach inst [$block getInsts] {
         lappend taps [list [$output getNet] $arrival {*}[$inst getLocation]]
     }
 }
+set changed_clock_nets [dict create]
 set retapped 0
 foreach inst [$block getInsts] {
     if {![string match *_clock_buffer [$inst getName]]} {
@@ -406,6 +398,8 @@ foreach inst [$block getInsts] {
         utl::warn FLW 872 "[$inst getName]: no tap brings it nearer to 0.75 ns."
         continue
     }
+    dict set changed_clock_nets [$current getName] 1
+    dict set changed_clock_nets [$choice getName] 1
     $input disconnect
     $input connect $choice
     utl::info FLW 873 [format "%s: tap moved from %s to %s, %.3f ns ahead estimated." \
@@ -531,6 +525,8 @@ dict for {inst arrivals} $leaves {
         utl::warn FLW 916 "[$inst getName]: no tap brings its port registers nearer to the mean."
         continue
     }
+    dict set changed_clock_nets [$current getName] 1
+    dict set changed_clock_nets [$choice getName] 1
     $input disconnect
     $input connect $choice
     utl::info FLW 917 [format "%s: tap moved from %s to %s, port registers up to %.3f ns from the mean estimated." \
@@ -538,6 +534,26 @@ dict for {inst arrivals} $leaves {
     incr port_retapped
 }
 utl::info FLW 918 "$port_retapped leaf buffers of port registers moved."
+
+# Placement estimates under the extraction
+# The resizer estimates the nets that it changes only when it has a source of estimates; with the
+# extraction alone, a net that it split kept its old wire on the new stub and had none on the part
+# that the new buffer drives. On the final database of the clean run at 64743d2, a buffer put on
+# net15891 (seven loads over 1.5 mm) left that net with 0.000 pF of wire, and with placement
+# estimates under the extraction it got 0.289 pF (0.222 pF extracted before). That run's repair
+# steps had built fanout trees of sg13g2_buf_1 on pixel_input's advance net, ended at +0.10 ns on
+# their own timing and gave -3.32 ns and -2.28 ns on the next extractions. So every net gets its
+# placement estimate, the extraction replaces it, and the clock nets that the taps above changed
+# get their estimate back, since their extracted wire belongs to the old connections. The estimate
+# comes after those changes, because the estimator refuses to start the resizer while nets
+# changed under it wait for an estimate (EST-0104).
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+dict for {net_name one} $changed_clock_nets {
+    est::estimate_parasitic_net [sta::find_net [string map {\\ {}} $net_name]]
+}
+utl::info FLW 919 "Placement estimates under the extraction; [dict size $changed_clock_nets] clock nets of the taps estimated again."
 
 # Slew, capacitance and fanout of signal nets, then setup and hold
 # Slew and capacitance keep a tenth of their limits and setup 0.1 ns, because the routes of the
