@@ -414,7 +414,7 @@ utl::info FLW 874 "$retapped SRAM clock taps moved."
 # at 64743d2 the ungated tree reached pixel_input's input registers over two long nets and 0.7 ns
 # after the mean at the slow corner (entry[12] at 3.437 ns, mean 2.737 ns; 65 of 112 registers
 # over), already 0.6 ns after it on the route stage's database. Here a leaf buffer (one that
-# drives registers only) whose port registers lie more than 0.3 ns from the mean moves its input
+# drives registers and dummy loads only) whose port registers lie more than 0.3 ns from the mean moves its input
 # to the net of clk_pix's buffered tree that brings them nearest to the mean, estimated as for
 # the SRAM taps above: the buffer's delay as it is now, plus 0.1 ns a millimetre for a longer
 # input wire, which the choice pays twice. A tap keeps its fanout within the limit of 8. The
@@ -477,10 +477,14 @@ set port_retapped 0
 dict for {inst arrivals} $leaves {
     set output_net [[$inst findITerm X] getNet]
     lassign [clock_ends $output_net] driver sinks
+    # A leaf drives registers and the tree builder's dummy loads (clkload*, whose outputs are
+    # open), and no cell that drives a clock net further
     set leaf 1
     foreach iterm $sinks {
-        if {![[[$iterm getInst] getMaster] isSequential]} {
-            set leaf 0
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                set leaf 0
+            }
         }
     }
     set worst [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $register_mean)}}]]
