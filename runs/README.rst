@@ -376,13 +376,33 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 5
      -
      - line-wrap-and-pin-reach.rst
-   * - clean run at 64743d2 (Metal5 blocked over the SRAMs' edge rows), stopped in its route stage's trunk step and resumed at b33ab4e, stopped in its ECO drivers step and resumed at 2c64b01
+   * - clean run at 64743d2 (Metal5 blocked over the SRAMs' edge rows), stopped in its route stage's trunk step and resumed at b33ab4e, stopped in its ECO drivers step and resumed at 2c64b01; SIGNOFF FAIL (slack, clocks)
      - 64743d2, b33ab4e, 2c64b01
-     - ECO drivers step (not finished when recorded)
-     -
-     -
-     -
+     - sign-off
+     - -2.282
+     - -150.3
+     - 0.023
      - 0
-     - 0 after the route stage
+     - 0
      -
-     - line-wrap-and-pin-reach.rst
+     - line-wrap-and-pin-reach.rst, eco-estimates-and-port-taps.rst
+   * - run from the ECO drivers step of the run at 64743d2 with the ECO's estimates and port-register taps, at 036313b, stopped in the trunk stage after the ECO
+     - 036313b
+     - trunk stage after the ECO (stopped)
+     - +0.128 (the repair step's own timing)
+     -
+     - +0.020 (the same)
+     - 0
+     - 0
+     -
+     - eco-estimates-and-port-taps.rst
+   * - the same from its ECO repair step at e42339e, with ``TRUNK_STAGE=0 TRUNK_SESSIONS=1``
+     - e42339e
+     - running when recorded
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco-estimates-and-port-taps.rst

@@ -20,13 +20,15 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 The block is **not signed off**, and the signed-off layout is not yet the current design.
 
 Two changes since the last signed-off layout need a new one ([runs/line-wrap-and-pin-reach.rst](runs/line-wrap-and-pin-reach.rst)):
-- RTL (5a287c9): strips whose line numbers pass 65,535 lost the labels of the 13 rows before the wrap, left block row 16,383 unregularised and put `pix_out_strip_start` on output line 65,536. The testbench runs `test=wrap` and `test=wrapend` (`make bench-wrap`) fail on the RTL before the change and pass on it. The sign-off command's bench, coverage and mutant checks pass on it (CI at 64743d2).
+- RTL (5a287c9): strips whose line numbers pass 65,535 lost the labels of the 13 rows before the wrap, left block row 16,383 unregularised and put `pix_out_strip_start` on output line 65,536. The testbench runs `test=wrap` and `test=wrapend` (`make bench-wrap`) fail on the RTL before the change and pass on it. The sign-off command's bench, coverage and mutant checks pass on it (CI at 64743d2 and 036313b, and the sign-off of the run at 64743d2).
 - The clock-layer rule script (2d53373) took any Metal1 to Metal3 shape that touched a grown pin box as a via to the pin, so a run starting at a pin passed at any length. It now counts every part of such a shape outside the grown boxes, and the trunk stage uses the same count. A planted run of 80 um from a pin is counted, where the old script counted none.
 
-The clean run on these changes, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of 64743d2, routed globally and in detail without overflow or violations after two fixes found on the way (60 congestion iterations at 39717f3, Metal5 blocked over the SRAMs' edge rows at 64743d2).
-With the corrected count, its detailed route left 111 clock-layer places on 18 trunks, which the route stage's trunk step took to 1 place on 1 trunk (a third session, tried in a scratch folder, took it to 0).
-After the ECO's drivers step the count was 499 places on 45 trunks, and rounds in one session went 499, 180, 202. The run was stopped there and goes on from its route stage's result at 2c64b01, which runs one round in each session.
-**That run had reached its last trunk step, with 25 places left, but not the final stage or sign-off, when this README was written**, so there is no sign-off, timing, rule or clock figure yet for the current design.
+The clean run on these changes (from 64743d2, resumed at b33ab4e and 2c64b01) reached sign-off and got **SIGNOFF FAIL** on two checks, with 29 passed, DRC and LVS among them ([runs/eco-estimates-and-port-taps.rst](runs/eco-estimates-and-port-taps.rst)):
+- slack: setup -2.282 ns at the slow corner, 134 endpoints. The ECO's repair steps gave the resizer no estimates for the nets they changed, so a net split by a new buffer was timed with no wire, and they built `sg13g2_buf_1` fanout trees on long nets. 036313b estimates every net under the extraction in the repair step.
+- clocks: `pixel_input`'s input registers arrived 0.70 ns after the register mean at the slow corner (0.53 ns typical), over the 0.5 ns that the sign-off command allows port registers. The ungated tree reaches them over two long nets. The ECO's repair step now moves the input of each leaf buffer of port registers more than 0.3 ns from the mean to the tree net that brings them nearest (583160c, with dummy loads allowed on a leaf at e42339e).
+- The rule script counted 25 clock-layer places (88.7 um) on two trunks of the line store on its final database, in the lower channel just above the lower banks' top edge.
+
+A run with these changes goes on from that run's ECO drivers step, whose code they leave as it was. Its first attempt, at 036313b, repaired to +0.128 ns on its own timing, but on its extraction five more leaves of entry registers were still late (mended at e42339e), and its trunk sessions took 25 to 30 minutes each. It was stopped in the trunk stage after the ECO, and started again at 19:32 from the ECO's repair step at e42339e with `TRUNK_STAGE=0 TRUNK_SESSIONS=1`, so that it reaches sign-off in this session. **It had not reached sign-off when this README was written**, so there is no sign-off, timing, rule or clock figure yet for the current design.
 
 The last signed-off layout is the clean run at d54b3b6, built from the RTL before 5a287c9 ([runs/clock-balance.rst](runs/clock-balance.rst)). It got **SIGNOFF PASS** from the sign-off command in both modes at every corner, DRC, LVS and the lock included (31 passed; frozen, levels and record not applicable), and wrote [runs/signoff.csv](runs/signoff.csv).
 Our clock report, scan shift, four-state and view checks passed on it. Its rule counts (0 after the route stage and on the final database, 13 on the ECO's database) were made with the old count and do not show that the clock-layer rule holds.
@@ -54,9 +56,9 @@ Every figure below comes from the clean run at d54b3b6, on the RTL before 5a287c
 | SIGNOFF PASS | SIGNOFF PASS (31 passed; frozen, levels and record not applicable), in the run that wrote runs/signoff.csv | clean run, d54b3b6 |
 
 Open items (signoff/pending):
-- The clock-layer rule with the corrected count: 1 place on 1 trunk after the route stage of the clean run at 64743d2, and, with one round a session at 2c64b01, 25 after the ECO's drivers step and 25 after the last trunk step (runs/line-wrap-and-pin-reach.rst). The cause found so far: the block's detailed route, after the trunk stage copies the trunks in, takes pieces near their pins down to Metal2 and Metal3 again, and later rounds in the same OpenROAD session repeat that, while a new session's first round does not. Three changes were made (the trunk stage's second session, its stop on a round without gain, one round a session); the last is in the run that is still going. The rule is missed until a run shows otherwise.
+- The clock-layer rule with the corrected count: 25 places on two trunks (88.7 um) on the final database of the run at 64743d2, between x 1356 and 1423 um and y 221 and 227 um, where the block's detailed route takes the copied trunks down near their pins again; in the run from 036313b the trunk steps went 66 to 91 and 91 to 81 places. Three changes were made (the trunk stage's second session, its stop on a round without gain, one round a session). Why the trunks at that spot come down again was not traced. The rule is missed.
 - The `clk_pix` skew of 0.66 ns at the slow corner (d54b3b6) is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.34 ns against 0.25 ns at the fast corner). The late branches are traced in [runs/clock-balance.rst](runs/clock-balance.rst): nets of the ungated tree detour round the banks, where the tree builder's estimate sees a straight wire; the clock balance took 29 delay buffers out for them, and what it cannot reach are deep gated branches with no delay buffer of their own, such as `peak_detect`'s, spread over 1560 um. Timing and clock slew pass with it.
-- Sign-off of the current design (RTL at 5a287c9, flow at 2c64b01) has not been run to the end, so the sign-off command's verdict on it is unknown.
+- Sign-off of the current design: the run at 64743d2 failed on setup and port-register skew, as above; the run with their mends (e42339e) had not finished.
 
 Listed weaknesses:
 - Three mutant survivors, an inverted peak-map clock, the window side's `stage2_first` without a reset, and the capture enable of bank 2 held on, are argued cycle by cycle in [runs/mutant-survivors.rst](runs/mutant-survivors.rst), without a formal proof.
@@ -67,7 +69,8 @@ Listed weaknesses:
 - `make bench-wrap` takes about 14 minutes and runs in `make signoff`, not in CI.
 - The classifier's assertions and the regulariser's drain were mended by reasoning for strips that end in the first few lines after the wrap (heights 65,537 to 65,540); no bench run has such a height.
 - The acknowledge bound after `rst_reg_n` falls or `clk_reg` stops during a pixel reset's hand-over (interface, Resets) was counted from the bridge's synchroniser stages, not simulated.
-- The route stage of the current design was resumed twice in one build (runs/line-wrap-and-pin-reach.rst): its stages up to the filled route database come from 64743d2, and its route-stage trunk step ran with b33ab4e's two sessions.
+- The run of the current design was resumed in one build at several commits (runs/line-wrap-and-pin-reach.rst, runs/eco-estimates-and-port-taps.rst): its stages up to the filled route database come from 64743d2, its route-stage trunk step from b33ab4e, its ECO drivers step from 2c64b01, and its ECO repair step from e42339e, run with `TRUNK_STAGE=0 TRUNK_SESSIONS=1`. A clean `make signoff` runs the trunk stage after the ECO and up to four sessions a step.
+- The port-register step's estimate of a moved leaf does not count the load that the leaf adds to its new tap net.
 - Setup margin at sign-off is +0.106 ns at d54b3b6, against +0.165 ns at 6530846 before the clones.
 - The ECO's walk from a tree net to its port (`flow/eco.tcl`) repeats the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script; they were left apart so that the flow stays as the runs built it. The clock balance's loop in `flow/global_route_post.tcl` and `flow/eco.tcl` is also written twice.
 - The timed and excepted endpoints differ from the release run's (42,695 and 5,104 at d54b3b6 against 42,679 and 5,108), which was not traced.
