@@ -20,7 +20,7 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 The block is **not signed off**, and the signed-off layout is not yet the current design.
 
 Two changes since the last signed-off layout need a new one ([runs/line-wrap-and-pin-reach.rst](runs/line-wrap-and-pin-reach.rst)):
-- RTL (5a287c9): strips whose line numbers pass 65,535 lost the labels of the 13 rows before the wrap, left block row 16,383 unregularised and put `pix_out_strip_start` on output line 65,536. The testbench runs `test=wrap` and `test=wrapend` (`make bench-wrap`) fail on the RTL before the change and pass on it. The sign-off command's bench, coverage and mutant checks pass on it (CI at 64743d2 and 036313b, and the sign-off of the run at 64743d2).
+- RTL (5a287c9): strips whose line numbers pass 65,535 lost the labels of the 13 rows before the wrap, left block row 16,383 unregularised and put `pix_out_strip_start` on output line 65,536. The testbench runs `test=wrap` and `test=wrapend` (`make bench-wrap`) fail on the RTL before the change and pass on it. The sign-off command's bench, coverage and mutant checks pass on it (CI at 64743d2, 036313b and 2c29c73, and the sign-off of the run at 64743d2).
 - The clock-layer rule script (2d53373) took any Metal1 to Metal3 shape that touched a grown pin box as a via to the pin, so a run starting at a pin passed at any length. It now counts every part of such a shape outside the grown boxes, and the trunk stage uses the same count. A planted run of 80 um from a pin is counted, where the old script counted none.
 
 The clean run on these changes (from 64743d2, resumed at b33ab4e and 2c64b01) reached sign-off and got **SIGNOFF FAIL** on two checks, with 29 passed, DRC and LVS among them ([runs/eco-estimates-and-port-taps.rst](runs/eco-estimates-and-port-taps.rst)):
@@ -72,7 +72,7 @@ Listed weaknesses:
 - The run of the current design was resumed in one build at several commits (runs/line-wrap-and-pin-reach.rst, runs/eco-estimates-and-port-taps.rst): its stages up to the filled route database come from 64743d2, its route-stage trunk step from b33ab4e, its ECO drivers step from 2c64b01, and its ECO repair step from e42339e, run with `TRUNK_STAGE=0 TRUNK_SESSIONS=1`. A clean `make signoff` runs the trunk stage after the ECO and up to four sessions a step.
 - The port-register step's estimate of a moved leaf does not count the load that the leaf adds to its new tap net.
 - Setup margin at sign-off is +0.106 ns at d54b3b6, against +0.165 ns at 6530846 before the clones.
-- The ECO's walk from a tree net to its port (`flow/eco.tcl`) repeats the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script; they were left apart so that the flow stays as the runs built it. The clock balance's loop in `flow/global_route_post.tcl` and `flow/eco.tcl` is also written twice.
+- The ECO's walk from a tree net to its port (`flow/eco.tcl`) repeats the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script; they were left apart so that the flow stays as the runs built it. The clock balance's loop in `flow/global_route_post.tcl` and `flow/eco.tcl` is also written twice. The ECO's SRAM taps and its port-register taps end in the same four lines that move a tap (duplicates), left apart for the same reason.
 - The timed and excepted endpoints differ from the release run's (42,695 and 5,104 at d54b3b6 against 42,679 and 5,108), which was not traced.
 
 Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the five changes since, each with its reason, the bench with its figures, coverage and mutants, the tall-strip runs, the constraints of both modes,
