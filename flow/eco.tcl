@@ -1,6 +1,6 @@
 # Timing and electrical ECO on the routed block
 #
-# Environment: ECO_STEP (drivers or repair), ECO_IN, ECO_OUT, ECO_SPEF_DIR, POTOROO_SDC, PLATFORM_DIR,
+# Environment: ECO_STEP (drivers, repair or paths), ECO_IN, ECO_OUT, ECO_SPEF_DIR, POTOROO_SDC, PLATFORM_DIR,
 # FILL_CELLS.
 # The first routed block missed on a few long nets that detailed routing made longer than the
 # global route had estimated (slew, capacitance and setup), on hold at the fast corner, on two
@@ -306,6 +306,39 @@ foreach net_name [dict keys $weak_nets] {
     incr buffered
 }
 utl::info FLW 864 "$buffered weak drivers of long nets buffered."
+}
+
+if {$::env(ECO_STEP) eq "paths"} {
+# Weak drivers on the setup paths that still miss
+# On the final database of the run from the ECO repair step at e42339e one path missed setup at the
+# slow corner, u_register_bridge.access_addr[3] to read_data[14] (-0.394 ns against its maximum
+# delay of one clk_pix period): an o21ai_1 and a nand4_1 of the read multiplexer drive 90 fF and
+# 94 fF at 1.36 ns and 1.77 ns of slew, which the repair step's estimates had not shown. On the
+# sign-off extraction, each cell of drive strength 1 on a path that misses setup, whose output
+# has more than 0.6 ns of slew, gets an sg13g2_buf_8 at its output that drives its net, as for
+# the weak drivers of the first step.
+set weak_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"
+            || ![string match *_1 [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        if {[get_property $pin slew_max] > 0.6} {
+            dict set weak_nets [[$iterm getNet] getName] [$iterm getInst]
+        }
+    }
+}
+set buffered 0
+dict for {net_name inst} $weak_nets {
+    lassign [$inst getLocation] x y
+    utl::info FLW 920 "[$inst getName] ([[$inst getMaster] getName]) on a failing path: $net_name buffered."
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [string map {\\ {}} $net_name]] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_path_$buffered
+    incr buffered
+}
+utl::info FLW 921 "$buffered weak drivers on failing setup paths buffered."
 }
 
 if {$::env(ECO_STEP) eq "repair"} {

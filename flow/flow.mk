@@ -137,7 +137,22 @@ $(TRUNK_FINAL_RESULT): $(TRUNK_HOLD_RESULT) $(TRUNK_SCRIPTS)
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
+# Last ECO step on the routed result (flow/eco.tcl, ECO_STEP=paths): a strong buffer after each weak
+# driver with over 0.6 ns of slew on a path that still misses setup on the sign-off extraction.
+# Its result replaces 5_route.odb.
+ROUTED_RESULT = $(if $(filter 1,$(TRUNK_STAGE)),$(TRUNK_FINAL_RESULT),$(ECO_RESULT))
+ECO_PATHS_RESULT = $(FLOW_RESULTS)/5_8_eco_paths.odb
+$(ECO_PATHS_RESULT): $(ROUTED_RESULT) flow/eco.tcl
+	mkdir -p $(FLOW_WORK)/logs-own
+	-signoff run signoff/potoroo_seg.toml --only parasitics -D stage=$(basename $(notdir $<)) --out build/signoff/eco-paths
+	test -s build/signoff/eco-paths/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-paths/parasitics/slow_1p08V_125C.spef -nt $<
+	$(ECO_RUN) ECO_STEP=paths ECO_IN=$< ECO_OUT=$@.tmp ECO_SPEF_DIR=build/signoff/eco-paths/parasitics $(OPENROAD) flow/eco.tcl \
+		> $(FLOW_WORK)/logs-own/5_8_eco_paths.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_8_eco_paths.log; exit 1; }
+	mv $@.tmp $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
 final: $(if $(filter 1,$(TRUNK_STAGE)),trunks,eco)
+	$(MAKE) --no-print-directory $(ECO_PATHS_RESULT)
 	$(ORFS) finish
 
 check-floorplan: place
@@ -153,7 +168,7 @@ check-rules:
 RULE_STAGES := 3_place:padding+tracks 4_cts:padding+tracks 5_1_grt:padding+tracks \
 	5_3_trunks:clock+padding+tracks 5_4_eco:clock+padding+tracks \
 	$(if $(filter 1,$(TRUNK_STAGE)),5_5_trunks:clock+padding+tracks 5_6_trunks_hold:clock+padding+tracks \
-	5_7_trunks:clock+padding+tracks) 6_final:clock+padding+tracks
+	5_7_trunks:clock+padding+tracks) 5_8_eco_paths:clock+padding+tracks 6_final:clock+padding+tracks
 check-rules-stages:
 	mkdir -p $(FLOW_WORK)/logs-own
 	@failed=0; for stage in $(RULE_STAGES); do \
