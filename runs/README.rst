@@ -396,8 +396,18 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 0
      -
      - eco-estimates-and-port-taps.rst
-   * - the same from its ECO repair step at e42339e, with ``TRUNK_STAGE=0 TRUNK_SESSIONS=1``
+   * - the same from its ECO repair step at e42339e, with ``TRUNK_STAGE=0 TRUNK_SESSIONS=1``; sign-off passed clocks, missed setup on one endpoint, DRC stopped unfinished
      - e42339e
+     - sign-off (DRC unfinished)
+     - -0.394
+     - -0.394
+     - passed
+     - 0
+     - not finished
+     -
+     - eco-estimates-and-port-taps.rst
+   * - the same with the ECO paths step (5_8_eco_paths)
+     - d3afa80
      - running when recorded
      -
      -

@@ -133,9 +133,38 @@ e42339e on a new extraction of the drivers step's result, one trunk session afte
 and sign-off, without the trunk stage after the ECO and without the second repair step (5_6) that it holds.
 Both settings are the run's own; the flow's defaults stay ``TRUNK_STAGE=1`` and ``TRUNK_SESSIONS=4``.
 
+Its repair step moved 12 leaf buffers of port registers (the 7 of the first attempt and the 5 that it had
+skipped) and ended at +0.13 ns and +0.02 ns on its own timing, with 124 hold buffers. Its one trunk session
+went from 61 places to 172 on 11 trunks (1,655 um outside the grown pin boxes). The sign-off command on the
+final database, run to the end of every check but DRC:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 140 s
+           fail setup/func/slow_1p08V_125C: -0.39443 ns (at least 0), u_register_bridge.access_addr[3]$_DFFE_PP_/Q to u_register_bridge.read_data[14]$_DFFE_PP_/D; 1 of 20267 endpoints miss, by 0.3944 ns in all
+   PASS  clocks       16 of 16 items passed, 307 s
+
+Hold, the port registers at every corner, electrical, LVS, gatesim, coverage, mutants, the RTL comparison and
+the rest passed; DRC was stopped unfinished, so that the last miss could be repaired in the session. The
+failing path is a crossing from ``clk_reg`` bounded by a maximum delay of one ``clk_pix`` period: an
+``o21ai_1`` and a ``nand4_1`` of the register read multiplexer drive 90 fF and 94 fF at 1.36 ns and 1.77 ns
+of slew, which the repair step's estimates had not shown (it reported this endpoint as its worst at +0.128 ns).
+
+The ECO paths step at d3afa80
+-----------------------------
+
+d3afa80 adds a last ECO step on the routed result, ``5_8_eco_paths`` (``ECO_STEP=paths``): on the sign-off
+extraction, each cell of drive strength 1 with more than 0.6 ns of slew on a path that misses setup gets an
+``sg13g2_buf_8`` after it that drives its net, as for the weak drivers of the first step; the new cells are
+legalised and their nets routed. On the final database above it chose 7 drivers, the two of the read
+multiplexer among them (its own session, with the flow's constraints, counted more failing paths than the
+sign-off command). The run went on with it at 20:50 in the same folder (``make signoff FLOW_THREADS=8
+TRUNK_STAGE=0 TRUNK_SESSIONS=1 SIGNOFF_ARGS=--record``), the ECO's earlier steps kept since d3afa80 leaves
+their code as it was.
+
 What this record does not show
 -------------------------------
 
-The run at e42339e had not reached sign-off when this record was written, so it gives no timing, clock,
-rule or sign-off figure of the block with these mends. The trunk stage's cost and the places that stay at
-x 1356 to 1423 um, y 221 to 227 um, were not traced to a cause.
+The run at d3afa80 had not reached sign-off when this record was written. The trunk stage's cost and the
+places that stay at x 1356 to 1423 um, y 221 to 227 um, and the rise to 172 places after the twelve leaf
+moves, were not traced to a cause.

@@ -28,7 +28,9 @@ The clean run on these changes (from 64743d2, resumed at b33ab4e and 2c64b01) re
 - clocks: `pixel_input`'s input registers arrived 0.70 ns after the register mean at the slow corner (0.53 ns typical), over the 0.5 ns that the sign-off command allows port registers. The ungated tree reaches them over two long nets. The ECO's repair step now moves the input of each leaf buffer of port registers more than 0.3 ns from the mean to the tree net that brings them nearest (583160c, with dummy loads allowed on a leaf at e42339e).
 - The rule script counted 25 clock-layer places (88.7 um) on two trunks of the line store on its final database, in the lower channel just above the lower banks' top edge.
 
-A run with these changes goes on from that run's ECO drivers step, whose code they leave as it was. Its first attempt, at 036313b, repaired to +0.128 ns on its own timing, but on its extraction five more leaves of entry registers were still late (mended at e42339e), and its trunk sessions took 25 to 30 minutes each. It was stopped in the trunk stage after the ECO, and started again at 19:32 from the ECO's repair step at e42339e with `TRUNK_STAGE=0 TRUNK_SESSIONS=1`, so that it reaches sign-off in this session. **It had not reached sign-off when this README was written**, so there is no sign-off, timing, rule or clock figure yet for the current design.
+A run with these changes went on from that run's ECO drivers step, whose code they leave as it was. Its first attempt, at 036313b, was stopped in the trunk stage after the ECO, whose sessions took 25 to 30 minutes each, and five more leaves of entry registers were still late (mended at e42339e).
+It started again from the ECO's repair step at e42339e with `TRUNK_STAGE=0 TRUNK_SESSIONS=1`, so that it could reach sign-off in the session. The sign-off command on its final database passed clocks (port registers within the limit at every corner) and hold, and every other check that it ran, and missed setup on one endpoint: -0.394 ns from `u_register_bridge.access_addr[3]` to `read_data[14]`, a crossing bounded at one `clk_pix` period, where an `o21ai_1` and a `nand4_1` of the read multiplexer drive long nets. DRC was stopped unfinished to repair it.
+d3afa80 adds a last ECO step (`5_8_eco_paths`) that buffers weak drivers on paths that still miss; the run went on with it at 20:50. **That run had not reached sign-off when this README was written**, so there is no sign-off verdict yet for the current design. The one trunk session of the run at e42339e left 172 clock-layer places (1,655 um).
 
 The last signed-off layout is the clean run at d54b3b6, built from the RTL before 5a287c9 ([runs/clock-balance.rst](runs/clock-balance.rst)). It got **SIGNOFF PASS** from the sign-off command in both modes at every corner, DRC, LVS and the lock included (31 passed; frozen, levels and record not applicable), and wrote [runs/signoff.csv](runs/signoff.csv).
 Our clock report, scan shift, four-state and view checks passed on it. Its rule counts (0 after the route stage and on the final database, 13 on the ECO's database) were made with the old count and do not show that the clock-layer rule holds.
@@ -56,9 +58,9 @@ Every figure below comes from the clean run at d54b3b6, on the RTL before 5a287c
 | SIGNOFF PASS | SIGNOFF PASS (31 passed; frozen, levels and record not applicable), in the run that wrote runs/signoff.csv | clean run, d54b3b6 |
 
 Open items (signoff/pending):
-- The clock-layer rule with the corrected count: 25 places on two trunks (88.7 um) on the final database of the run at 64743d2, between x 1356 and 1423 um and y 221 and 227 um, where the block's detailed route takes the copied trunks down near their pins again; in the run from 036313b the trunk steps went 66 to 91 and 91 to 81 places. Three changes were made (the trunk stage's second session, its stop on a round without gain, one round a session). Why the trunks at that spot come down again was not traced. The rule is missed.
+- The clock-layer rule with the corrected count: 172 places (1,655 um) after the one trunk session of the run at e42339e, and 25 places on two trunks (88.7 um) on the final database of the run at 64743d2, between x 1356 and 1423 um and y 221 and 227 um, where the block's detailed route takes the copied trunks down near their pins again; in the run from 036313b the trunk steps went 66 to 91 and 91 to 81 places. Three changes were made (the trunk stage's second session, its stop on a round without gain, one round a session). Why the trunks at that spot come down again was not traced. The rule is missed.
 - The `clk_pix` skew of 0.66 ns at the slow corner (d54b3b6) is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.34 ns against 0.25 ns at the fast corner). The late branches are traced in [runs/clock-balance.rst](runs/clock-balance.rst): nets of the ungated tree detour round the banks, where the tree builder's estimate sees a straight wire; the clock balance took 29 delay buffers out for them, and what it cannot reach are deep gated branches with no delay buffer of their own, such as `peak_detect`'s, spread over 1560 um. Timing and clock slew pass with it.
-- Sign-off of the current design: the run at 64743d2 failed on setup and port-register skew, as above; the run with their mends (e42339e) had not finished.
+- Sign-off of the current design: the run at 64743d2 failed on setup and port-register skew, as above; the run with their mends (e42339e) passed clocks and missed setup on one endpoint by 0.394 ns; the run with the ECO paths step (d3afa80) had not finished.
 
 Listed weaknesses:
 - Three mutant survivors, an inverted peak-map clock, the window side's `stage2_first` without a reset, and the capture enable of bank 2 held on, are argued cycle by cycle in [runs/mutant-survivors.rst](runs/mutant-survivors.rst), without a formal proof.
@@ -69,7 +71,7 @@ Listed weaknesses:
 - `make bench-wrap` takes about 14 minutes and runs in `make signoff`, not in CI.
 - The classifier's assertions and the regulariser's drain were mended by reasoning for strips that end in the first few lines after the wrap (heights 65,537 to 65,540); no bench run has such a height.
 - The acknowledge bound after `rst_reg_n` falls or `clk_reg` stops during a pixel reset's hand-over (interface, Resets) was counted from the bridge's synchroniser stages, not simulated.
-- The run of the current design was resumed in one build at several commits (runs/line-wrap-and-pin-reach.rst, runs/eco-estimates-and-port-taps.rst): its stages up to the filled route database come from 64743d2, its route-stage trunk step from b33ab4e, its ECO drivers step from 2c64b01, and its ECO repair step from e42339e, run with `TRUNK_STAGE=0 TRUNK_SESSIONS=1`. A clean `make signoff` runs the trunk stage after the ECO and up to four sessions a step.
+- The run of the current design was resumed in one build at several commits (runs/line-wrap-and-pin-reach.rst, runs/eco-estimates-and-port-taps.rst): its stages up to the filled route database come from 64743d2, its route-stage trunk step from b33ab4e, its ECO drivers step from 2c64b01, its ECO repair step from e42339e and its ECO paths step from d3afa80, run with `TRUNK_STAGE=0 TRUNK_SESSIONS=1`. A clean `make signoff` runs the trunk stage after the ECO and up to four sessions a step.
 - The port-register step's estimate of a moved leaf does not count the load that the leaf adds to its new tap net.
 - Setup margin at sign-off is +0.106 ns at d54b3b6, against +0.165 ns at 6530846 before the clones.
 - The ECO's walk from a tree net to its port (`flow/eco.tcl`) repeats the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script; they were left apart so that the flow stays as the runs built it. The clock balance's loop in `flow/global_route_post.tcl` and `flow/eco.tcl` is also written twice. The ECO's SRAM taps and its port-register taps end in the same four lines that move a tap (duplicates), left apart for the same reason.
