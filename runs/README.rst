@@ -406,13 +406,13 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - not finished
      -
      - eco-estimates-and-port-taps.rst
-   * - the same with the ECO paths step (5_8_eco_paths)
+   * - the same with the ECO paths step (5_8_eco_paths); SIGNOFF PASS, clock-layer rule missed (172)
      - d3afa80
-     - running when recorded
-     -
-     -
-     -
-     -
-     -
-     -
+     - sign-off
+     - +0.160
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1.0839e+06 um2 of cells
      - eco-estimates-and-port-taps.rst

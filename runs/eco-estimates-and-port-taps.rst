@@ -162,9 +162,44 @@ sign-off command). The run went on with it at 20:50 in the same folder (``make s
 TRUNK_STAGE=0 TRUNK_SESSIONS=1 SIGNOFF_ARGS=--record``), the ECO's earlier steps kept since d3afa80 leaves
 their code as it was.
 
+Sign-off of the run at d3afa80
+------------------------------
+
+The paths step buffered the same 7 drivers, routed without violations, and the final stage and the views
+followed. The sign-off command on the final database:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 137 s
+   PASS  clocks       16 of 16 items passed, 294 s
+   PASS  drc          3 of 3 items passed, 2281 s
+   figures: ... power_mw=73.958 period_ns=8.474 setup_slack_ns=0.16005 hold_slack_ns=0.051103 timed_endpoints=42704 exceptions=7 excepted_endpoints=5106 max_delays_ns=68.474
+   SIGNOFF PASS potoroo_seg: 31 passed; not applicable: frozen, levels, record
+
+Port-register skew of ``clk_pix`` (``report.json``): 0.408 ns at the slow corner, 0.266 ns typical, 0.188 ns
+fast, now set by ``u_reset_pix.stage1_q``; clock skew 0.650 ns, clock slew 139.4 ps at the typical corner,
+static IR drop 0.59% (7.1 mV, an estimate), wire length 2,938,438 um. The run wrote runs/signoff.csv.
+
+The rule script on the final database:
+
+.. code-block:: text
+
+   clock nets above the leaf level on Metal4 and Metal5                     1054 of 1054 nets routed, 1655.2 um off 172
+   one site of padding beside scan flops and cells of four or more inputs   10787 cells                        0
+   one Metal5 track in four left for the chip                               1109 tracks, 52257 Metal5 shapes   0
+   MANUFACTURABILITY FAIL
+
+91 of the 172 places lie on ``clknet_2_0_0_clk_pix_regs`` (51) and ``clknet_2_1_1_clk_pix_regs`` (40), the two
+nets that the port-register step moved leaf buffers to: the ECO's incremental route took their new long
+branches partly on Metal2 and Metal3, and the run's one trunk session (61 places found, 172 left) did not take
+them back. The rest lie on line-store trunks as before. The layout picture doc/layout.png was made from this
+final database (``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``).
+
 What this record does not show
 -------------------------------
 
-The run at d3afa80 had not reached sign-off when this record was written. The trunk stage's cost and the
-places that stay at x 1356 to 1423 um, y 221 to 227 um, and the rise to 172 places after the twelve leaf
-moves, were not traced to a cause.
+The run is not one clean run from one commit, and it ran without the trunk stage after the ECO and with one
+trunk session a step; a clean ``make signoff`` at d3afa80 has not been run. The own scripts of ``make
+signoff`` after the sign-off command were still running when this record was written, apart from the rule
+script on the final database. Why the trunk sessions cost twice as long as in the run at 64743d2, and why
+the trunk session made the count rise, were not traced.
