@@ -19,11 +19,11 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 The current design (RTL at 5a287c9, flow at d3afa80) got **SIGNOFF PASS** from the sign-off command in both modes at every corner, DRC, LVS and the lock included (31 passed; frozen, levels and record not applicable), on the run described below, which wrote [runs/signoff.csv](runs/signoff.csv). The clock-layer rule is **missed** on that layout (172 places), and the figures in doc/integration.rst are not yet from it.
 
-Two changes since the last signed-off layout need a new one ([runs/line-wrap-and-pin-reach.rst](runs/line-wrap-and-pin-reach.rst)):
+Two changes since the previous signed-off layout (d54b3b6) are in this one ([runs/line-wrap-and-pin-reach.rst](runs/line-wrap-and-pin-reach.rst)):
 - RTL (5a287c9): strips whose line numbers pass 65,535 lost the labels of the 13 rows before the wrap, left block row 16,383 unregularised and put `pix_out_strip_start` on output line 65,536. The testbench runs `test=wrap` and `test=wrapend` (`make bench-wrap`) fail on the RTL before the change and pass on it. The sign-off command's bench, coverage and mutant checks pass on it (CI at 64743d2, 036313b and 2c29c73, and the sign-off of the run at 64743d2).
 - The clock-layer rule script (2d53373) took any Metal1 to Metal3 shape that touched a grown pin box as a via to the pin, so a run starting at a pin passed at any length. It now counts every part of such a shape outside the grown boxes, and the trunk stage uses the same count. A planted run of 80 um from a pin is counted, where the old script counted none.
 
-The clean run on these changes (from 64743d2, resumed at b33ab4e and 2c64b01) reached sign-off and got **SIGNOFF FAIL** on two checks, with 29 passed, DRC and LVS among them ([runs/eco-estimates-and-port-taps.rst](runs/eco-estimates-and-port-taps.rst)):
+The first clean run on these changes (from 64743d2, resumed at b33ab4e and 2c64b01) reached sign-off and got **SIGNOFF FAIL** on two checks, with 29 passed, DRC and LVS among them ([runs/eco-estimates-and-port-taps.rst](runs/eco-estimates-and-port-taps.rst)):
 - slack: setup -2.282 ns at the slow corner, 134 endpoints. The ECO's repair steps gave the resizer no estimates for the nets they changed, so a net split by a new buffer was timed with no wire, and they built `sg13g2_buf_1` fanout trees on long nets. 036313b estimates every net under the extraction in the repair step.
 - clocks: `pixel_input`'s input registers arrived 0.70 ns after the register mean at the slow corner (0.53 ns typical), over the 0.5 ns that the sign-off command allows port registers. The ungated tree reaches them over two long nets. The ECO's repair step now moves the input of each leaf buffer of port registers more than 0.3 ns from the mean to the tree net that brings them nearest (583160c, with dummy loads allowed on a leaf at e42339e).
 - The rule script counted 25 clock-layer places (88.7 um) on two trunks of the line store on its final database, in the lower channel just above the lower banks' top edge.
