@@ -60,19 +60,8 @@ proc sink_centre {iterms} {
     list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
 }
 
-# Driver and sinks of a clock net, antenna diodes left out
-proc clock_ends {net} {
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-            lappend sinks $iterm
-        }
-    }
-    list $driver $sinks
-}
+# clock_ends and the port-register step (flow/port_taps.tcl)
+source [file join [file dirname [info script]] port_taps.tcl]
 
 if {$::env(ECO_STEP) eq "drivers"} {
 # Delay buffers above late branches of clk_pix's tree (flow/clock_balance.tcl), chosen on the
@@ -358,49 +347,19 @@ dict for {pin corners} [dict get [::clock_arrival::latencies $srams] clk_pix] {
     lappend register_times [sta::time_sta_ui [dict get $corners slow]]
 }
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-proc eco_slow_arrival {pin_name} {
-    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
-    if {![dict exists $arrivals clk_pix slow]} {
-        return ""
-    }
-    sta::time_sta_ui [dict get $arrivals clk_pix slow]
-}
-# Port that drives a net of the tree through buffers alone, as in flow/clock_post.tcl
-proc eco_buffered_from {net} {
-    while {![llength [$net getBTerms]]} {
-        lassign [clock_ends $net] driver sinks
-        if {$driver eq "" || [[$driver getMTerm] getName] ne "X"
-            || [string match *_clock_buffer [[$driver getInst] getName]]} {
-            return ""
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return [[lindex [$net getBTerms] 0] getName]
-}
-set taps {}
-foreach inst [$block getInsts] {
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
-        || [eco_buffered_from [$output getNet]] ne "clk_pix"} {
-        continue
-    }
-    set arrival [eco_slow_arrival "[$inst getName]/X"]
-    if {$arrival ne ""} {
-        lappend taps [list [$output getNet] $arrival {*}[$inst getLocation]]
-    }
-}
+set taps [port_taps_list $block]
 set changed_clock_nets [dict create]
 set retapped 0
 foreach inst [$block getInsts] {
     if {![string match *_clock_buffer [$inst getName]]} {
         continue
     }
-    set pin_arrival [eco_slow_arrival "[$inst getName]/X"]
+    set pin_arrival [port_taps_arrival "[$inst getName]/X"]
     set lead [expr {$register_mean - $pin_arrival}]
     set input [$inst findITerm A]
     set current [$input getNet]
     lassign [clock_ends $current] driver sinks
-    set current_arrival [eco_slow_arrival "[[$driver getInst] getName]/X"]
+    set current_arrival [port_taps_arrival "[[$driver getInst] getName]/X"]
     lassign [$inst getLocation] buffer_x buffer_y
     lassign [[$driver getInst] getLocation] x y
     set current_distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
@@ -441,136 +400,11 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 874 "$retapped SRAM clock taps moved."
 
-# Leaf buffers of port registers
-# The sign-off command holds the registers on port paths within 0.5 ns of the mean arrival of
-# all registers at every corner. The tree builder balances all sinks alike, and on the clean run
-# at 64743d2 the ungated tree reached pixel_input's input registers over two long nets and 0.7 ns
-# after the mean at the slow corner (entry[12] at 3.437 ns, mean 2.737 ns; 65 of 112 registers
-# over), already 0.6 ns after it on the route stage's database. Here a leaf buffer (one that
-# drives registers and dummy loads only) whose port registers lie more than 0.3 ns from the mean moves its input
-# to the net of clk_pix's buffered tree that brings them nearest to the mean, estimated as for
-# the SRAM taps above: the buffer's delay as it is now, plus 0.1 ns a millimetre for a longer
-# input wire, which the choice pays twice. A tap keeps its fanout within the limit of 8. The
-# next extraction measures the result (the repair step runs twice).
-# Port registers: the registers at the ends of the paths from the pixel ports (the ports that the
-# constraints time against clk_pix with input and output delays) and the starts of those to them.
-# Clock gates are not registers here. Only leaf buffers of the buffered tree from the clk_pix port
-# move, to nets of that same tree, so that no register leaves its clock gate.
-proc eco_register_of {pin} {
-    if {$pin eq "NULL" || $pin eq ""} {
-        return ""
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL"} {
-        return ""
-    }
-    return $inst
+# Leaf buffers of port registers (flow/port_taps.tcl), on the sign-off extraction: what the step
+# at global route left over 0.3 ns from the mean, after the detailed route and the taps above
+foreach net_name [port_taps_move $block $register_mean] {
+    dict set changed_clock_nets $net_name 1
 }
-set port_registers [dict create]
-foreach port [concat [get_ports pix_in_*] [get_ports pix_out_*]] {
-    if {[get_property $port direction] eq "input"} {
-        set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-    } else {
-        set paths [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-    }
-    foreach path_end $paths {
-        if {[$path_end is_unconstrained]} {
-            continue
-        }
-        # One end of the path is the port, the other the register
-        set pins [[$path_end path] pins]
-        foreach pin [list [lindex $pins 0] [lindex $pins end]] {
-            set inst [eco_register_of $pin]
-            if {$inst ne ""} {
-                dict set port_registers $inst 1
-            }
-        }
-    }
-}
-set leaves [dict create]
-dict for {inst one} $port_registers {
-    set clock_pin ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-            set clock_pin $iterm
-        }
-    }
-    if {$clock_pin eq ""} {
-        continue
-    }
-    set arrival [eco_slow_arrival "[$inst getName]/[[$clock_pin getMTerm] getName]"]
-    lassign [clock_ends [$clock_pin getNet]] driver sinks
-    if {$arrival eq "" || $driver eq "" || [[$driver getMTerm] getName] ne "X"} {
-        continue
-    }
-    dict lappend leaves [$driver getInst] $arrival
-}
-utl::info FLW 914 "[dict size $port_registers] port registers of clk_pix on [dict size $leaves] leaf buffers."
-set port_retapped 0
-dict for {inst arrivals} $leaves {
-    set output_net [[$inst findITerm X] getNet]
-    lassign [clock_ends $output_net] driver sinks
-    # A leaf drives registers and the tree builder's dummy loads (clkload*, whose outputs are
-    # open), and no cell that drives a clock net further
-    set leaf 1
-    foreach iterm $sinks {
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-                set leaf 0
-            }
-        }
-    }
-    set worst [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $register_mean)}}]]
-    if {!$leaf || $worst <= 0.3 || [eco_buffered_from [[$inst findITerm A] getNet]] ne "clk_pix"} {
-        continue
-    }
-    set pin_arrival [eco_slow_arrival "[$inst getName]/X"]
-    set input [$inst findITerm A]
-    set current [$input getNet]
-    lassign [clock_ends $current] current_driver current_sinks
-    if {$pin_arrival eq "" || $current_driver eq ""} {
-        continue
-    }
-    set current_arrival [eco_slow_arrival "[[$current_driver getInst] getName]/X"]
-    if {$current_arrival eq ""} {
-        continue
-    }
-    set delay [expr {$pin_arrival - $current_arrival}]
-    lassign [$inst getLocation] buffer_x buffer_y
-    lassign [[$current_driver getInst] getLocation] x y
-    set current_distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
-    set choice ""
-    foreach tap $taps {
-        lassign $tap net arrival x y
-        lassign [clock_ends $net] tap_driver tap_sinks
-        if {$net eq $current || $net eq $output_net || [llength $tap_sinks] >= 8} {
-            continue
-        }
-        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
-        set shift [expr {$arrival + $delay + 0.0001 * max(0.0, $distance - $current_distance) - $pin_arrival}]
-        set miss [tcl::mathfunc::max {*}[lmap a $arrivals {expr {abs($a + $shift - $register_mean)}}]]
-        set score [expr {$miss + 0.0001 * max(0.0, $distance - $current_distance)}]
-        if {$choice eq "" || $score < $choice_score} {
-            set choice $net
-            set choice_score $score
-            set choice_miss $miss
-        }
-    }
-    utl::info FLW 915 [format "%s: %d port registers up to %.3f ns from the mean (%.3f ns), tapped at %s." \
-        [$inst getName] [llength $arrivals] $worst $register_mean [$current getName]]
-    if {$choice eq "" || $choice_miss >= $worst} {
-        utl::warn FLW 916 "[$inst getName]: no tap brings its port registers nearer to the mean."
-        continue
-    }
-    dict set changed_clock_nets [$current getName] 1
-    dict set changed_clock_nets [$choice getName] 1
-    $input disconnect
-    $input connect $choice
-    utl::info FLW 917 [format "%s: tap moved from %s to %s, port registers up to %.3f ns from the mean estimated." \
-        [$inst getName] [$current getName] [$choice getName] $choice_miss]
-    incr port_retapped
-}
-utl::info FLW 918 "$port_retapped leaf buffers of port registers moved."
 
 # Placement estimates under the extraction
 # The resizer estimates the nets that it changes only when it has a source of estimates; with the

@@ -38,6 +38,7 @@ ECO_RESULT = $(FLOW_RESULTS)/5_4_eco.odb
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULT)
 
+ECO_SCRIPTS = flow/eco.tcl flow/port_taps.tcl
 ECO_RUN = POTOROO_SDC=constraints/potoroo_seg.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 TRUNK_ROUNDS ?= 1
@@ -48,18 +49,22 @@ TRUNK_RUN = $(ECO_RUN) TRUNK_ROUNDS=$(TRUNK_ROUNDS) NUM_CORES=$(FLOW_THREADS)
 # gained nothing or lost ground: 106, 43, 43 places in the route stage's rounds on the clean run at
 # 64743d2, and 499, 180, 202 after its ECO drivers step, while a new session's first round took 43
 # places to 1, and a third session on that result took 1 to 0. The sessions go on while places are
-# left and a session leaves fewer than it found, up to TRUNK_SESSIONS.
+# left and a session leaves fewer than it found, up to TRUNK_SESSIONS. A session that leaves as many
+# places as it found, or more, is discarded, and the step's result is that session's input: in the
+# run at d3afa80 the ECO repair step's one session went from 61 places to 172 and was kept.
 TRUNK_STEP = in=$(1); dir=$(3); \
 	for session in $$(seq 1 $(TRUNK_SESSIONS)); do \
 		[ $$session -eq 1 ] || dir=$(3)_$$session; \
 		$(TRUNK_RUN) TRUNK_IN=$$in TRUNK_OUT=$(2).session TRUNK_DIR=$$dir $(OPENROAD) flow/trunk_stage.tcl \
 			> $$dir.log 2>&1 || { tail -40 $$dir.log; exit 1; }; \
-		mv $(2).session $(2); in=$(2); \
-		grep -q "FLW-0905" $$dir.log || break; \
+		grep -q "FLW-0905" $$dir.log || { mv $(2).session $(2); break; }; \
 		found=$$(sed -n 's/.*FLW-0891\] Round 1: \([0-9]*\) .*/\1/p' $$dir.log); \
 		left=$$(sed -n 's/.*FLW-0905\] \([0-9]*\) .*/\1/p' $$dir.log); \
 		[ -n "$$found" ] && [ -n "$$left" ] || { echo "trunk stage: no count in $$dir.log"; exit 1; }; \
-		[ $$left -lt $$found ] || break; \
+		if [ $$left -lt $$found ]; then mv $(2).session $(2); in=$(2); else \
+			echo "trunk stage: session $$session left $$left places of $$found and is discarded ($$dir.log)"; \
+			rm -f $(2).session; [ "$$in" = "$(2)" ] || cp $$in $(2); break; \
+		fi; \
 	done
 TRUNK_SCRIPTS = flow/trunk_stage.tcl flow/wire_copy.tcl flow/fastroute.tcl flow/padding.tcl flow/route_padding.tcl \
 	scripts/manufacturing_rules.tcl
@@ -78,7 +83,7 @@ $(ROUTE_TRUNK_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb $(TRUNK_SCRIPTS)
 # route took down to Metal2 or Metal3 are on Metal4 and Metal5 again in the step's own database.
 # The two steps are targets of their own, so that a change to the repair step alone restarts there.
 ECO_DRIVERS_RESULT = $(FLOW_RESULTS)/5_4_eco_drivers.odb
-$(ECO_DRIVERS_RESULT): $(ROUTE_TRUNK_RESULT) flow/eco.tcl flow/clock_balance.tcl $(TRUNK_SCRIPTS)
+$(ECO_DRIVERS_RESULT): $(ROUTE_TRUNK_RESULT) $(ECO_SCRIPTS) flow/clock_balance.tcl $(TRUNK_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/logs-own
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef -nt $< || signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_3_trunks --out build/signoff/eco-drivers || true
 	test -s build/signoff/eco-drivers/parasitics/slow_1p08V_125C.spef
@@ -88,7 +93,7 @@ $(ECO_DRIVERS_RESULT): $(ROUTE_TRUNK_RESULT) flow/eco.tcl flow/clock_balance.tcl
 	$(call TRUNK_STEP,$(FLOW_WORK)/logs-own/5_4_eco_drivers_routed.odb,$(FLOW_RESULTS)/5_4_eco_drivers.odb,$(FLOW_WORK)/logs-own/5_4_eco_drivers_trunks)
 	rm -f $(FLOW_WORK)/logs-own/5_4_eco_drivers_routed.odb
 
-$(ECO_RESULT): $(ECO_DRIVERS_RESULT) flow/eco.tcl $(TRUNK_SCRIPTS)
+$(ECO_RESULT): $(ECO_DRIVERS_RESULT) $(ECO_SCRIPTS) $(TRUNK_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/logs-own
 	-signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_4_eco_drivers --out build/signoff/eco-repair
 	test -s build/signoff/eco-repair/parasitics/slow_1p08V_125C.spef
@@ -103,13 +108,13 @@ $(ECO_RESULT): $(ECO_DRIVERS_RESULT) flow/eco.tcl $(TRUNK_SCRIPTS)
 # Trunk stage on the routed block after the ECO (flow/trunk_stage.tcl), in three steps whose
 # last result replaces 5_route.odb: the stage, the ECO's repair step again on the sign-off
 # command's extraction of the stage's database (hold and the SRAM taps), itself followed by the
-# stage, and the stage again. They run between the ECO and the final stage unless TRUNK_STAGE=0.
-# On the release build the stage alone took the clock-layer rule from 152 places to 5 and hold at
-# the fast corner from +0.053 ns to -0.021 ns, and the three steps run by hand on copies gave 0
-# places and sign-off slack of +0.179 ns and +0.053 ns (run record "Trunk stage on the release
-# build"). Since every ECO step now ends with the stage, the first and last steps are expected to
-# find no place; they stay as the check and repair of the routed trunks.
-TRUNK_STAGE ?= 1
+# stage, and the stage again. TRUNK_STAGE=1 runs them between the ECO and its paths step; by
+# default they are left out. Every ECO step ends with the stage's sessions on its own result, and
+# after the ECO the stage's sessions took 25 to 30 minutes each and went from 91 places to 81 in the
+# run from 036313b, so that run could not reach sign-off in a session, and the run at d3afa80
+# signed off without them (run record "The end of the run at 64743d2, the ECO's estimates, and the
+# port registers' clock taps").
+TRUNK_STAGE ?= 0
 TRUNK_RESULT = $(FLOW_RESULTS)/5_5_trunks.odb
 TRUNK_HOLD_RESULT = $(FLOW_RESULTS)/5_6_trunks_hold.odb
 TRUNK_FINAL_RESULT = $(FLOW_RESULTS)/5_7_trunks.odb
@@ -121,7 +126,7 @@ $(TRUNK_RESULT): $(ECO_RESULT) $(TRUNK_SCRIPTS)
 	$(call TRUNK_STEP,$<,$@.tmp,$(FLOW_WORK)/logs-own/5_5_trunks)
 	mv $@.tmp $@
 
-$(TRUNK_HOLD_RESULT): $(TRUNK_RESULT) flow/eco.tcl $(TRUNK_SCRIPTS)
+$(TRUNK_HOLD_RESULT): $(TRUNK_RESULT) $(ECO_SCRIPTS) $(TRUNK_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/logs-own
 	-signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_5_trunks --out build/signoff/trunks-hold
 	test -s build/signoff/trunks-hold/parasitics/slow_1p08V_125C.spef -a build/signoff/trunks-hold/parasitics/slow_1p08V_125C.spef -nt $<
@@ -142,7 +147,7 @@ $(TRUNK_FINAL_RESULT): $(TRUNK_HOLD_RESULT) $(TRUNK_SCRIPTS)
 # Its result replaces 5_route.odb.
 ROUTED_RESULT = $(if $(filter 1,$(TRUNK_STAGE)),$(TRUNK_FINAL_RESULT),$(ECO_RESULT))
 ECO_PATHS_RESULT = $(FLOW_RESULTS)/5_8_eco_paths.odb
-$(ECO_PATHS_RESULT): $(ROUTED_RESULT) flow/eco.tcl
+$(ECO_PATHS_RESULT): $(ROUTED_RESULT) $(ECO_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/logs-own
 	-signoff run signoff/potoroo_seg.toml --only parasitics -D stage=$(basename $(notdir $<)) --out build/signoff/eco-paths
 	test -s build/signoff/eco-paths/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-paths/parasitics/slow_1p08V_125C.spef -nt $<

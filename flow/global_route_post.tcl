@@ -47,6 +47,29 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
 }
 
+
+# Leaf buffers of port registers (flow/port_taps.tcl), on the global routes after the balance.
+# The route stage's trunk pass then routes the tree nets that they change on Metal4 and Metal5
+# with the other trunks. Done in the ECO alone (run at d3afa80), the step moved 12 leaves there,
+# and the ECO's incremental route took two of their new tap nets to Metal2 and Metal3 for 91
+# places of the clock-layer rule. The ECO's repair step moves what the extraction still shows
+# over.
+source [file join [file dirname [info script]] port_taps.tcl]
+set register_times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}] clk_pix] {
+    if {[dict exists $corners slow]} {
+        lappend register_times [sta::time_sta_ui [dict get $corners slow]]
+    }
+}
+if {![llength $register_times]} {
+    utl::error FLW 922 "No register arrival of clk_pix at the slow corner."
+}
+global_route -start_incremental
+set moved_nets [port_taps_move [ord::get_db_block] [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]]
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+utl::info FLW 923 "[llength $moved_nets] tree nets changed by the port-register step."
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
