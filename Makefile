@@ -154,6 +154,34 @@ clock-report-fault:
 		openroad -no_splash -threads 4 -exit scripts/clock_report.tcl > build/clock/fault.log 2>&1
 	grep -q "^CLOCK FAIL" build/clock/fault.log
 
+# pixel port figures of the integration notes at every corner, from the sign-off command's extraction
+PORT_DB ?= $(FLOW_RESULTS)/6_final.odb
+PORT_EXTRACTION ?= build/signoff/potoroo_seg/parasitics
+.PHONY: integration-figures integration-figures-fault
+integration-figures:
+	mkdir -p build/integration
+	@failed=0; for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+		spef=$(PORT_EXTRACTION)/$${corner#*:}.spef; corner=$${corner%%:*}; \
+		PORT_DB=$(PORT_DB) PORT_SPEF=$$spef PORT_CORNER=$$corner \
+			openroad -no_splash -threads 4 -exit scripts/pixel_port_figures.tcl > build/integration/pixel_ports_$$corner.log 2>&1; \
+		status=$$?; \
+		grep -v "^\[" build/integration/pixel_ports_$$corner.log | tee build/integration/pixel_ports_$$corner.txt; \
+		if [ $$status -ne 0 ]; then failed=1; echo "=== $$corner FAILED (build/integration/pixel_ports_$$corner.log)"; fi; \
+	done; test $$failed -eq 0
+
+# the same script must refuse a missing and an empty extraction
+integration-figures-fault:
+	mkdir -p build/integration
+	rm -f build/integration/missing.spef
+	: > build/integration/empty.spef
+	@for case in missing empty; do \
+		spef=build/integration/$$case.spef; log=build/integration/fault_$$case.log; \
+		PORT_DB=$(PORT_DB) PORT_SPEF=$$spef PORT_CORNER=slow \
+			openroad -no_splash -threads 4 -exit scripts/pixel_port_figures.tcl > $$log 2>&1; \
+		status=$$?; echo "$$case extraction: exit $$status"; \
+		test $$status -eq 1 && grep "^NOT_MEASURED slow: extraction $$spef " $$log || exit 1; \
+	done
+
 # the flow's wire estimates against the sign-off extraction, and the same check failing on the platform's values
 .PHONY: rc-compare rc-compare-fault
 rc-compare:

@@ -103,6 +103,7 @@ Verilator, Icarus Verilog, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_
 | `make check-rules-fault` | the rule script on the final database with planted violations (two clock trunks, one of them a long Metal2 run from its driver's pin, one scan flop, one reserved track), which must count more on every rule and name both trunks |
 | `make scan-check` | shifts a pattern through every chain of the final netlist (`SCAN_DB=` for another database) |
 | `make clock-report` | insertion delay, skew and the SRAM taps' lead of both clocks at the slow, typical and fast corners (`make clock-report-fault` sees it fail on the placed database) |
+| `make integration-figures` | the pixel port timing of doc/integration.rst (output arrivals from the `clk_pix` pin and from its register mean, port and block slack) at the slow, typical and fast corners from the sign-off command's extraction, in build/integration (`make integration-figures-fault` sees it refuse a missing and an empty extraction) |
 | `make utilisation` | utilisation over the L-shaped core of the final database |
 | `make views` | hand-off views: GDS, LEF abstract with the notch cut out, Liberty for each corner written by an OpenROAD run of its own from that corner's sign-off extraction, netlist, SPEF per corner, SDC and the pixel-output pin order, in build/views |
 | `make views-check` | the abstract, Liberty and pin order checks of the views (`make views-check-fault` sees each fail on a planted fault) |
