@@ -209,7 +209,7 @@ signoff: final
 	@failed=0; \
 	$(MAKE) --no-print-directory views || { failed=1; echo "=== views FAILED"; }; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || failed=1; \
-	for step in bench-wrap scan-check check-rules check-rules-stages check-rules-fault xcheck xcheck-fault clock-report clock-report-fault utilisation views-check views-check-fault; do \
+	for step in bench-wrap scan-check check-rules check-rules-stages check-rules-fault xcheck xcheck-fault clock-report clock-report-fault utilisation views-check views-check-fault integration-figures integration-figures-fault; do \
 		$(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \
 	test $$failed -eq 0
