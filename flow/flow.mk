@@ -42,18 +42,25 @@ ECO_SCRIPTS = flow/eco.tcl flow/port_taps.tcl
 ECO_RUN = POTOROO_SDC=constraints/potoroo_seg.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 TRUNK_ROUNDS ?= 1
-TRUNK_SESSIONS ?= 4
+# Sessions of the route stage's trunk step and of the trunk stage (TRUNK_SESSIONS), and of the
+# trunk steps that end the ECO steps (ECO_TRUNK_SESSIONS). A session took about 40 minutes on the
+# clean run at 9236469, most of it in the detailed routes of its antenna repair, and the ECO
+# steps' sessions are left out by default so that the flow reaches sign-off within a working day.
+TRUNK_SESSIONS ?= 1
+ECO_TRUNK_SESSIONS ?= 0
 TRUNK_RUN = $(ECO_RUN) TRUNK_ROUNDS=$(TRUNK_ROUNDS) NUM_CORES=$(FLOW_THREADS)
 # The trunk stage (flow/trunk_stage.tcl) from $(1) to $(2), with work folder and log $(3) (then
-# $(3)_2 and so on), one round in each OpenROAD session. In one session the rounds after the first
+# $(3)_2 and so on), one round in each OpenROAD session, up to $(4) sessions; with none, $(2) is a
+# copy of $(1). In one session the rounds after the first
 # gained nothing or lost ground: 106, 43, 43 places in the route stage's rounds on the clean run at
 # 64743d2, and 499, 180, 202 after its ECO drivers step, while a new session's first round took 43
 # places to 1, and a third session on that result took 1 to 0. The sessions go on while places are
-# left and a session leaves fewer than it found, up to TRUNK_SESSIONS. A session that leaves as many
+# left and a session leaves fewer than it found. A session that leaves as many
 # places as it found, or more, is discarded, and the step's result is that session's input: in the
 # run at d3afa80 the ECO repair step's one session went from 61 places to 172 and was kept.
 TRUNK_STEP = in=$(1); dir=$(3); \
-	for session in $$(seq 1 $(TRUNK_SESSIONS)); do \
+	[ $(4) -gt 0 ] || cp $(1) $(2); \
+	for session in $$(seq 1 $(4)); do \
 		[ $$session -eq 1 ] || dir=$(3)_$$session; \
 		$(TRUNK_RUN) TRUNK_IN=$$in TRUNK_OUT=$(2).session TRUNK_DIR=$$dir $(OPENROAD) flow/trunk_stage.tcl \
 			> $$dir.log 2>&1 || { tail -40 $$dir.log; exit 1; }; \
@@ -76,7 +83,7 @@ TRUNK_SCRIPTS = flow/trunk_stage.tcl flow/wire_copy.tcl flow/fastroute.tcl flow/
 ROUTE_TRUNK_RESULT = $(FLOW_RESULTS)/5_3_trunks.odb
 $(ROUTE_TRUNK_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb $(TRUNK_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/logs-own
-	$(call TRUNK_STEP,$<,$@.tmp,$(FLOW_WORK)/logs-own/5_3_trunks)
+	$(call TRUNK_STEP,$<,$@.tmp,$(FLOW_WORK)/logs-own/5_3_trunks,$(TRUNK_SESSIONS))
 	mv $@.tmp $@
 
 # Each ECO step ends with the trunk stage on its output, so that the trunks that its incremental
@@ -90,7 +97,7 @@ $(ECO_DRIVERS_RESULT): $(ROUTE_TRUNK_RESULT) $(ECO_SCRIPTS) flow/clock_balance.t
 	$(ECO_RUN) ECO_STEP=drivers ECO_IN=$< ECO_OUT=$(FLOW_WORK)/logs-own/5_4_eco_drivers_routed.odb \
 		ECO_SPEF_DIR=build/signoff/eco-drivers/parasitics $(OPENROAD) flow/eco.tcl \
 		> $(FLOW_WORK)/logs-own/5_4_eco_drivers.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_4_eco_drivers.log; exit 1; }
-	$(call TRUNK_STEP,$(FLOW_WORK)/logs-own/5_4_eco_drivers_routed.odb,$(FLOW_RESULTS)/5_4_eco_drivers.odb,$(FLOW_WORK)/logs-own/5_4_eco_drivers_trunks)
+	$(call TRUNK_STEP,$(FLOW_WORK)/logs-own/5_4_eco_drivers_routed.odb,$(FLOW_RESULTS)/5_4_eco_drivers.odb,$(FLOW_WORK)/logs-own/5_4_eco_drivers_trunks,$(ECO_TRUNK_SESSIONS))
 	rm -f $(FLOW_WORK)/logs-own/5_4_eco_drivers_routed.odb
 
 $(ECO_RESULT): $(ECO_DRIVERS_RESULT) $(ECO_SCRIPTS) $(TRUNK_SCRIPTS)
@@ -100,7 +107,7 @@ $(ECO_RESULT): $(ECO_DRIVERS_RESULT) $(ECO_SCRIPTS) $(TRUNK_SCRIPTS)
 	$(ECO_RUN) ECO_STEP=repair ECO_IN=$(FLOW_RESULTS)/5_4_eco_drivers.odb ECO_OUT=$(FLOW_WORK)/logs-own/5_4_eco_repair_routed.odb \
 		ECO_SPEF_DIR=build/signoff/eco-repair/parasitics $(OPENROAD) flow/eco.tcl \
 		> $(FLOW_WORK)/logs-own/5_4_eco_repair.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_4_eco_repair.log; exit 1; }
-	$(call TRUNK_STEP,$(FLOW_WORK)/logs-own/5_4_eco_repair_routed.odb,$@.tmp,$(FLOW_WORK)/logs-own/5_4_eco_repair_trunks)
+	$(call TRUNK_STEP,$(FLOW_WORK)/logs-own/5_4_eco_repair_routed.odb,$@.tmp,$(FLOW_WORK)/logs-own/5_4_eco_repair_trunks,$(ECO_TRUNK_SESSIONS))
 	rm -f $(FLOW_WORK)/logs-own/5_4_eco_repair_routed.odb
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
@@ -123,7 +130,7 @@ trunks: eco
 
 $(TRUNK_RESULT): $(ECO_RESULT) $(TRUNK_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/logs-own
-	$(call TRUNK_STEP,$<,$@.tmp,$(FLOW_WORK)/logs-own/5_5_trunks)
+	$(call TRUNK_STEP,$<,$@.tmp,$(FLOW_WORK)/logs-own/5_5_trunks,$(TRUNK_SESSIONS))
 	mv $@.tmp $@
 
 $(TRUNK_HOLD_RESULT): $(TRUNK_RESULT) $(ECO_SCRIPTS) $(TRUNK_SCRIPTS)
@@ -133,12 +140,12 @@ $(TRUNK_HOLD_RESULT): $(TRUNK_RESULT) $(ECO_SCRIPTS) $(TRUNK_SCRIPTS)
 	$(ECO_RUN) ECO_STEP=repair ECO_IN=$< ECO_OUT=$(FLOW_WORK)/logs-own/5_6_trunks_hold_routed.odb \
 		ECO_SPEF_DIR=build/signoff/trunks-hold/parasitics $(OPENROAD) flow/eco.tcl \
 		> $(FLOW_WORK)/logs-own/5_6_trunks_hold.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_6_trunks_hold.log; exit 1; }
-	$(call TRUNK_STEP,$(FLOW_WORK)/logs-own/5_6_trunks_hold_routed.odb,$@.tmp,$(FLOW_WORK)/logs-own/5_6_trunks_hold_trunks)
+	$(call TRUNK_STEP,$(FLOW_WORK)/logs-own/5_6_trunks_hold_routed.odb,$@.tmp,$(FLOW_WORK)/logs-own/5_6_trunks_hold_trunks,$(TRUNK_SESSIONS))
 	rm -f $(FLOW_WORK)/logs-own/5_6_trunks_hold_routed.odb
 	mv $@.tmp $@
 
 $(TRUNK_FINAL_RESULT): $(TRUNK_HOLD_RESULT) $(TRUNK_SCRIPTS)
-	$(call TRUNK_STEP,$<,$@.tmp,$(FLOW_WORK)/logs-own/5_7_trunks)
+	$(call TRUNK_STEP,$<,$@.tmp,$(FLOW_WORK)/logs-own/5_7_trunks,$(TRUNK_SESSIONS))
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
