@@ -43,9 +43,10 @@ ECO_RUN = POTOROO_SDC=constraints/potoroo_seg.sdc PLATFORM_DIR=$(FLOW_HOME)/plat
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 TRUNK_ROUNDS ?= 1
 # Sessions of the route stage's trunk step and of the trunk stage (TRUNK_SESSIONS), and of the
-# trunk steps that end the ECO steps (ECO_TRUNK_SESSIONS). A session took about 40 minutes on the
-# clean run at 9236469, most of it in the detailed routes of its antenna repair, and the ECO
-# steps' sessions are left out by default so that the flow reaches sign-off within a working day.
+# trunk steps that end the ECO steps (ECO_TRUNK_SESSIONS). On the clean run at 9236469 the route
+# stage's one session took 56 minutes, most of it in the detailed routes of its antenna repair, and
+# left 94 places of the 66 it found, so it was discarded. The ECO steps' sessions are left out by
+# default so that the flow reaches sign-off within a working day.
 TRUNK_SESSIONS ?= 1
 ECO_TRUNK_SESSIONS ?= 0
 TRUNK_RUN = $(ECO_RUN) TRUNK_ROUNDS=$(TRUNK_ROUNDS) NUM_CORES=$(FLOW_THREADS)
