@@ -9,8 +9,9 @@ The register port, both clocks, both resets and the test ports are on the south 
 This page is for the chip team. What the ports do is defined in Potoroo-SEG interface, and the
 floorplan, grid and clock tree are described in Potoroo-SEG floorplan, clocking and power grid.
 
-The block is routed and streamed to GDS, but it is not signed off. What is still open is listed
-under Known limits below, and the chip team should read that section before it relies on a figure.
+The block is routed and streamed to GDS, but its latest layout is not signed off. What is still
+open is listed under Known limits below, and the chip team should read that section before it
+relies on a figure.
 
 Views and figures
 -----------------
@@ -21,31 +22,18 @@ pixel-output pin order.
 Each Liberty model is written by an OpenROAD session of its own, because one session with
 several corners would give the fast model the slow clock-to-output times.
 
-Every figure on this page comes from one of the two runs below, both on the block that the
-clean run at eb55b5b built from a clean checkout, ECO included, unless it names the release run.
+Every figure on this page comes from the clean run at 7c028c3 unless it names another run
+(run record "Clean run at 7c028c3: port-register taps at global route"): ``make signoff
+FLOW_THREADS=8`` from a clean checkout, synthesis to the final stage with the ECO, ``make views``,
+the sign-off command in both modes at the three corners, and our scan check, rule script, clock
+report (``scripts/clock_report.tcl``), view checks and pixel port figures
+(``make integration-figures``, one OpenROAD session a corner on the final database with the
+functional constraints and the sign-off command's Liberty and extraction of that corner).
 Release 1.0 is the block of the release run at f68c562 (run record "Release 1.0: make signoff from
-a clean checkout at f68c562"), whose views the chip takes. It differs from the clean run's block in
-the clock trunks that the trunk repair routed again after detailed routing and in the ECO that
-followed; its sign-off figures are in its run record, and this page was not measured again on it.
+a clean checkout at f68c562"), whose views the chip takes. It differs from this block in the RTL
+change for strips past line 65,535 and in every stage of the layout; its sign-off figures are in its
+run record, and this page was not measured again on it.
 The figures will move with the next full run, and each is kept in one table for that reason.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - What ran
-     - Database
-   * - the clean run at eb55b5b
-     - ``make signoff FLOW_THREADS=8`` from a clean checkout: synthesis to the final stage with
-       the ECO, ``make views``, the sign-off command in both modes at the three corners, and our
-       scan check, rule script, clock report (``scripts/clock_report.tcl``) and view checks
-       (run record "Clean run at eb55b5b and its record run")
-     - the block built from eb55b5b
-   * - integration measurements
-     - on the clean run's final database: one OpenROAD session per corner, with a script that is not
-       part of the repository, timing the pixel ports with the functional constraints and the sign-off command's Liberty and
-       extraction of that corner, and reads of the supply shapes and of the abstract
-     - the same
 
 The sign-off extraction takes the kit's nominal RC for the typical corner and scales the
 capacitance by 1.12 for the slow corner and by 0.88 for the fast one.
@@ -61,7 +49,7 @@ near its edges.
    :header-rows: 1
 
    * - Item
-     - Value in the abstract of the clean run (um)
+     - Value in the abstract (um)
    * - outline, lower-left corner at the origin
      - 2981.76 by 1863.54
    * - notch
@@ -131,7 +119,7 @@ Pins
    * - Ports
      - Edge
      - Layer
-     - Pins, clean run
+     - Pins
      - Span (um)
    * - ``pix_in_*``
      - west edge, at the lower line-store channel
@@ -210,28 +198,29 @@ The sign-off command holds the block to the whole 3%, and the 1.0% share is our 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, the clean run at eb55b5b
+   * - Figure
      - Value
    * - power on the workload bench run, typical corner (1.2 V, 25 C), 759 us of activity
-     - 73.5 mW, SRAMs included
-   * - of which the clock network
-     - 31.9 mW
+     - 74.1 mW, SRAMs included
+   * - of which the clock network (the tree's buffers, its dummy loads and the clock gates)
+     - 32.4 mW
    * - of which registers and combinational logic
-     - 20.9 mW and 3.9 mW
+     - 20.9 mW and 4.0 mW
    * - of which the SRAMs (estimate, from the kit's SRAM Liberty)
      - 16.8 mW
    * - of which leakage
      - 0.02 mW
    * - mean supply current, from the total at 1.2 V
-     - 61 mA
-   * - static IR drop on VDD, worst instance at (846.0, 499.5)
-     - 11.3 mV (0.94%)
-   * - static IR drop on VSS, worst instance at (864.2, 503.1)
-     - 10.2 mV (0.85%)
+     - 62 mA
+   * - static IR drop on VDD, worst instance at (1265.3, 226.8)
+     - 6.4 mV (0.53%)
+   * - static IR drop on VSS, worst instance at (1245.8, 223.4)
+     - 7.1 mV (0.59%)
 
 The total and both drops include the SRAMs' share, so they are estimates too.
-Both worst instances are clock buffers below the clock gate of the line store's channel 0, and
-both drops are inside the block's 1.0% share.
+Both worst instances lie in the lower line-store channel, a filler cell on VDD and a clock buffer of
+the line store's lower advance clock on VSS, and both drops are inside the block's 1.0% share.
+The split by kind of cell is ours, from the sign-off command's power of each instance.
 The activity comes from a simulation without cell delays, which leaves glitch power out.
 
 Clocks
@@ -247,11 +236,11 @@ Clocks
    * - ``clk_pix``
      - 118 MHz (8.474 ns), the pixel streams, the register file and every SRAM
      - 25 MHz (40 ns) from the tester, chains 0 to 7
-     - 0.178 pF, 1.89 ns, 3.35 ns
+     - 0.205 pF, 1.58 ns, 3.12 ns
    * - ``clk_reg``
      - 50 MHz (20 ns), asynchronous to ``clk_pix``, the register side of the bridge
      - 25 MHz (40 ns) from the tester, chain 8
-     - 0.058 pF, 0.55 ns, 0.60 ns
+     - 0.059 pF, 0.56 ns, 0.59 ns
 
 The block has no clock multiplexer. In scan test the chip brings the tester's 25 MHz clock to
 both clock pins.
@@ -275,25 +264,27 @@ The table gives the insertion delay from each clock pin to the block's registers
      - SRAM clock pins ahead of the ``clk_pix`` mean (ns), line-store banks, peak map, label map
      - port registers' spread from the mean (ns), ``clk_pix``, ``clk_reg``
    * - slow (1.08 V, 125 C, max RC)
-     - 2.792, 3.070, 3.582
-     - 0.678, 0.694, 0.717
-     - 0.65 to 0.81, 0.87, 0.89
-     - 0.205, 0.023
+     - 2.527, 2.722, 3.420
+     - 0.691, 0.700, 0.715
+     - 0.69 to 0.78, 0.83, 0.73
+     - 0.631 (over the limit), within the limit
    * - typical (1.20 V, 25 C)
-     - 1.810, 1.983, 2.326
-     - 0.432, 0.444, 0.459
-     - 0.41 to 0.54, 0.56, 0.59
-     - 0.113, 0.015
+     - 1.629, 1.756, 2.207
+     - 0.440, 0.447, 0.456
+     - 0.46 to 0.52, 0.55, 0.48
+     - within the limits
    * - fast (1.32 V, -40 C, min RC)
-     - 1.268, 1.387, 1.670
-     - 0.298, 0.307, 0.317
-     - 0.28 to 0.39, 0.40, 0.42
-     - 0.076, 0.011
+     - 1.127, 1.224, 1.541
+     - 0.302, 0.308, 0.314
+     - 0.33 to 0.37, 0.39, 0.34
+     - within the limits
 
 All columns but the last come from our clock report of the clean run, with the sign-off
 command's extraction of each corner. The last is the sign-off command's check in the same run
 that every register on a port path lies within 0.5 ns (``clk_pix``) or 0.6 ns (``clk_reg``) of the
-mean.
+mean. At the slow corner the two registers of the ``clk_pix`` reset synchroniser lie 0.631 ns after
+it, which fails that check (see Known limits). They sample ``rst_pix_n``, which the chip may change
+at any time (see Resets), so the chip's timing of the pixel ports is not affected.
 The wider ``clk_pix`` spread between the minimum and the maximum is inside the block and is
 timed there. It does not reach the ports.
 
@@ -381,34 +372,34 @@ The chip gets the whole budget whatever the slack.
      - ``pix_out_ready`` setup and hold slack (ns)
      - west ``pix_in_*`` inputs, setup and hold slack (ns)
    * - slow
-     - 4.475, 3.369
-     - 0.299
-     - 3.176, 0.400
-     - 0.249, 0.517
-     - 1.177, 0.836
+     - 4.385, 2.925
+     - 0.203
+     - 2.929, 0.321
+     - 0.183, 0.459
+     - 0.283, 0.806
    * - typical
-     - 2.801, 2.140
-     - 0.157
-     - 3.707, 0.204
-     - 2.120, 0.275
-     - 2.644, 0.436
+     - 2.727, 1.845
+     - 0.089
+     - 3.567, 0.153
+     - 2.032, 0.199
+     - 2.162, 0.418
    * - fast
-     - 1.902, 1.479
-     - 0.092
-     - 3.980, 0.110
-     - 3.161, 0.138
-     - 3.488, 0.220
+     - 1.820, 1.260
+     - 0.037
+     - 3.914, 0.073
+     - 3.074, 0.056
+     - 3.142, 0.206
 
-The latest output is ``pix_out_data[11]`` at the slow and typical corners and
-``pix_out_strip_start`` at the fast one. The earliest is ``pix_out_class[1]`` at every corner.
+The latest output is ``pix_out_data[15]`` at the slow corner and ``pix_out_data[11]`` at the
+typical and fast ones. The earliest is ``pix_out_data[0]`` at every corner.
 The register mean is the ``clk_pix`` mean in the Clocks table.
 ``pix_out_ready`` has the least setup margin of the notch-side ports, because it drives the hold of
 every output register and the output buffer's write enable.
 At the fast corner the compression engine's hold time, and its clock skew to our mean, must fit
-in the time from the register mean to the earliest output, less its own uncertainty.
-The same sessions gave the sign-off command's worst setup and hold slack at every corner
-(0.209 ns and 0.142 ns at the slow corner), and in the clean run setup and hold passed at every
-corner in both modes.
+in the 0.037 ns from the register mean to the earliest output, less its own uncertainty.
+The same sessions gave a worst setup slack of the whole block of -0.033 ns at the slow corner and a
+worst hold slack of -0.014 ns at the fast one, where the sign-off command's slack check passed at
+every corner in both modes. The difference between the two sessions was not traced.
 
 Resets
 ------
@@ -482,13 +473,13 @@ order of each chain.
    * - 0 to 7
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
      - ``clk_pix``
-     - 1,205 registers on chains 2, 5 and 7, and 1,204 on the others
+     - 1,204 registers on chains 0, 2 and 5, and 1,205 on the others
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk_reg``
      - 81 registers
 
-All 9,716 registers are on a chain, and the scan check of the clean run shifted a pattern through
+All 9,718 registers are on a chain, and the scan check of the clean run shifted a pattern through
 every chain of the final netlist without an error.
 In the RTL ``scan_out`` is tied low, because the chains are stitched by the flow, so a chip
 simulation of scan needs the netlist from ``make views``.
@@ -535,26 +526,26 @@ The product's yield review sets three rules, which the flow applies on top of th
 
    * - Rule
      - Counted by the script as
-     - Block, final database of the release run at f68c562
+     - Block, final database
    * - clock nets above the leaf level use Metal4 and Metal5 only, except for vias to pins
      - every routed shape of such a net on another layer, a via's landing pad included, with any
        part outside the net's own pins' boxes grown by 1 um, and the length outside (before detailed
        routing, every route guide on another layer that touches no grown pin box)
-     - 152 places on 45 of 1,094 nets, all routed (193 in the clean run at eb55b5b)
+     - 737 places on 57 of 1,053 nets, all routed, 4,465.6 um outside the grown pin boxes
    * - one placement site of padding on each side of scan flops and of cells with four or more inputs
      - every such cell with less than one site to its neighbour in the row, where fill and decap
        cells count as free
-     - 0 of 10,837 cells
+     - 0 of 10,787 cells
    * - one Metal5 track in four, across the whole outline, is left for the chip's own routing
      - every reserved track without a blockage from the die's west edge to its east edge, and
        every Metal5 shape of ours within spacing of one
-     - 0 on 1,109 tracks and 52,899 Metal5 shapes
+     - 0 on 1,109 tracks and 51,882 Metal5 shapes
 
-After detailed routing, before the ECO, the same script counted 87 clock-layer places and 4 padding
-faults in the clean run. The padding faults were antenna diodes that the route stage's antenna
-repair had placed against padded flops, and the ECO moves them. The ECO's relays and its own
-detailed route add the other clock-layer places. In the release run the trunk repair after detailed
-routing left 63 clock-layer places, and the final database holds 152.
+Padding and reserved tracks are clean after every stage. The clock-layer rule counts 66 places
+(132.1 um) after the route stage, most of them one-track Metal3 jogs of trunks that run on Metal4
+beside a line-store bank's west edge. The ECO adds the rest (644 places after its drivers step and
+737 after its repair step): its relays, splits and tap moves add branches to tree nets above the
+leaf level, and its incremental route takes them onto Metal2 and Metal3.
 
 A leaf net is one that reaches the clock pin of a register, latch or SRAM. The script walks from
 every such pin back to the clock source through buffers, inverters and clock gates, and holds
@@ -587,14 +578,14 @@ On the final database of the clean run it began and ended as follows:
 
 .. code-block:: text
 
-   clock: clknet_0_u_label_regularizer.clk_filter_phase on Metal3 at (1310.78 1246.88)
+   clock: clknet_3_1_0_u_descreen_filter.clk_advance_north on Metal2 at (1571.90 1030.16), segment, 1.04 um outside 1 um of its pins
    ...
-   clock: delaynet_120_clk_pix on Metal2 at (1715.90 227.54)
+   clock: eco_clock_relay_net_42 on Metal2 at (2441.18 859.64), segment, 4.17 um outside 1 um of its pins
 
    rule                                                                     checked                            violations
-   clock nets above the leaf level on Metal4 and Metal5                     1094 of 1094 nets routed           193
-   one site of padding beside scan flops and cells of four or more inputs   10837 cells                        0
-   one Metal5 track in four left for the chip                               1109 tracks, 52866 Metal5 shapes   0
+   clock nets above the leaf level on Metal4 and Metal5                     1053 of 1053 nets routed, 4465.6 um off 737
+   one site of padding beside scan flops and cells of four or more inputs   10787 cells                        0
+   one Metal5 track in four left for the chip                               1109 tracks, 51882 Metal5 shapes   0
    MANUFACTURABILITY FAIL
 
 A padding violation prints as ``padding: CELL at (X Y), gaps LEFT and RIGHT um``.
@@ -619,14 +610,13 @@ So on a chip only the first two summary lines mean anything, and the exit code w
 Known limits
 ------------
 
-The sign-off command's verdict on the clean run at eb55b5b was SIGNOFF OPEN, with 31 checks passed
-and the record open. Its frozen and levels checks do not apply to this block.
-The record run, ``signoff run --record`` at cf3d2cc on the same build, wrote the record and gave
-SIGNOFF PASS. The release run at f68c562 gave SIGNOFF PASS as well, with the record written by that
-run, and our rule script failed there on the clock-layer rule alone (152 places).
-Of our own scripts in the clean run, the rule script failed on the clock-layer rule on the final
-database and at every stage from detailed routing on, and on four cells short of padding after
-detailed routing, which the ECO moved. The others passed.
+The sign-off command's clocks check fails on the clean run at 7c028c3, on the port registers' skew
+of ``clk_pix`` at the slow corner. Every other check that had ended when this page was written
+passed, setup, hold, LVS and the lock among them; its DRC was still running.
+Of our own scripts, the rule script failed on the clock-layer rule from detailed routing on, and
+the scan check, clock report, view checks and pixel port figures passed. The last layout that the
+sign-off command passed is the run at d3afa80, on the same RTL (run record "The end of the run at
+64743d2, the ECO's estimates, and the port registers' clock taps"), with 172 clock-layer places.
 Every open item is among the rows below.
 
 .. list-table::
@@ -634,18 +624,25 @@ Every open item is among the rows below.
 
    * - Item
      - In plain words
+   * - port registers' clock skew
+     - the sign-off command holds every register on a port path within 0.5 ns of the mean
+       ``clk_pix`` arrival. At the slow corner the reset synchroniser's two registers, on a leaf
+       buffer at the block's south edge below a late branch of the tree, lie 0.631 ns after the
+       mean, and the check fails. The pixel ports' registers pass. The port-register step of the
+       flow does not look at the reset's registers yet.
    * - clock-layer rule
-     - clock nets above the leaf level still run on Metal2 or Metal3 for more than 1 um, mostly where
-       a trunk reaches a buffer's pin. The rule script counts 152 places on 45 trunks on the final
-       database of the release run (63 after its detailed routing; 193 in the clean run at eb55b5b).
-       Four attempts were made: the global router's clock layers, the trunk pass before detailed
-       routing, the trunk repair after each detailed route (these three are in the flow), and the
-       trunk pass in the ECO, which gained 14 of 385 places on a trial and was left out (run record
-       "Clock trunks on Metal2 and Metal3").
+     - clock nets above the leaf level still run on Metal2 or Metal3 for more than 1 um. The rule
+       script counts 737 places on 57 trunks on the final database, 66 of them after the route
+       stage and the rest from the ECO's changes to the tree, which its incremental route takes
+       onto Metal2 and Metal3. The attempts so far are the global router's clock layers, the trunk
+       pass before detailed routing, the trunk repair after each detailed route, the trunk stage
+       after the ECO and its sessions, and the port-register step at global route (run records
+       "Clock trunks on Metal2 and Metal3", "Trunk stage on the release build" and "Clean run at
+       7c028c3: port-register taps at global route").
    * - clock skew
-     - ``clk_pix`` skew over its registers is 0.79 ns at the slow corner in the clock report of the
-       clean run (0.77 ns in the release run), against the budget of 0.5 ns in Potoroo-SEG floorplan, clocking and power grid,
-       section Clock budget. At the fast corner it is 0.40 ns against 0.25 ns. Setup and hold pass
+     - ``clk_pix`` skew over its registers is 0.89 ns at the slow corner in the clock report,
+       against the budget of 0.5 ns in Potoroo-SEG floorplan, clocking and power grid, section
+       Clock budget. At the fast corner it is 0.41 ns against 0.25 ns. Setup and hold pass
        with it at every corner, and the chip sees only the insertion delay.
    * - bench mutants
      - three planted faults survive the bench in the clean run: an inverted peak-map clock,
@@ -653,7 +650,7 @@ Every open item is among the rows below.
        bank 2 held on. We argue that none can change a port (run record "Mutant survivors of the
        ECO run"), but there is no formal proof.
    * - equivalence with the RTL
-     - the sign-off command's comparison with the RTL proves all but 36 of its 32,125 compare points
+     - the sign-off command's comparison with the RTL proves all but 36 of its 32,131 compare points
        (bits of ``fold_blur_offset`` in the descreen filter among them). Those 36 rest on 20,000
        random cycles, and its 64 random runs of that length found no difference (clean run).
    * - test mode in the function checks
@@ -675,6 +672,6 @@ Every open item is among the rows below.
    * - Liberty views
      - ``make views`` times each corner with the sign-off command's extraction of that corner, and
        ``make views-check`` compares every port arc with the block's own timing on the routed
-       database within 20 ps (1.8 ps at worst in the clean run). The models hold only the latest
-       clock-to-output, which at the slow corner is up to 69 ps later than the earliest in the clean
+       database within 20 ps (2.0 ps at worst in the clean run). The models hold only the latest
+       clock-to-output, which at the slow corner is up to 59 ps later than the earliest in the clean
        run, so a chip hold check on the pixel outputs that uses the model is optimistic by that much.
