@@ -30,7 +30,7 @@ The last layout that the sign-off command passed is the run at d3afa80 on the sa
 | about 31,000 cells with 12 to 24 candidate periods | the size check passes (it allows 1.5 times the plan); 9,718 registers | signoff size |
 | outline 1.6:1, northeast notch of 40% by 45%, 52% starting utilisation, die at most 5,556,700 um2 | 2981.76 um by 1863.54 um (5,556,629 um2), notch 1192.80 um by 839.16 um, 52.7% at the start, 55.6% routed (our script over the L-shaped core) | `make utilisation` |
 | full scan, nine chains | 8 chains of 1,204 or 1,205 registers on `clk_pix` and 1 of 81 on `clk_reg` (9,718 in all); our shift simulation passes every chain of the final netlist | `make scan-check` |
-| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC and LVS clean | signoff routing, antenna, drc and lvs |
+| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; LVS clean; DRC still running when this was written | signoff routing, antenna, drc and lvs |
 | the three manufacturability rules with zero violations on the routed block | clock layers **737 places (missed)**, padding 0, reserved tracks 0, on the final database; padding and reserved tracks 0 after every stage | `make check-rules`, `make check-rules-stages` |
 | static IR drop within 3% per rail | 0.59% (7.1 mV, VSS), an estimate; power 74.06 mW on the workload (our split of the sign-off command's figures) | signoff ir and power |
 | clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 2.72 ns and skew 0.893 ns at the slow corner (0.578 ns typical, 0.413 ns fast); SRAM leads 0.69 to 0.83 ns (CLOCK PASS at every corner); clock slew within its limit (signoff clocks); port registers of `clk_pix` 0.631 ns from the mean at the slow corner, **over the 0.5 ns of the sign-off command** | `make clock-report` and signoff clocks |
@@ -48,16 +48,18 @@ Open items (signoff/pending):
 
 Listed weaknesses:
 - Three mutant survivors, an inverted peak-map clock, the window side's `stage2_first` without a reset, and the capture enable of bank 2 held on, are argued cycle by cycle in [runs/mutant-survivors.rst](runs/mutant-survivors.rst), without a formal proof.
-- The sign-off command's RTL comparison rests 36 of its 32,125 compare points on 20,000 random cycles.
+- The sign-off command's RTL comparison rests 36 of its 32,131 compare points on 20,000 random cycles.
 - `make bench-wrap` takes about 14 minutes and runs in `make signoff`, not in CI. The classifier's assertions and the regulariser's drain were mended by reasoning for strips that end in the first few lines after the wrap (heights 65,537 to 65,540); no bench run has such a height.
 - The acknowledge bound after `rst_reg_n` falls or `clk_reg` stops during a pixel reset's hand-over (interface, Resets) was counted from the bridge's synchroniser stages, not simulated.
 - The port-register step estimates a moved leaf without the load that it adds to its new tap net.
+- Hold passes with +0.005 ns at the fast corner.
+- `make integration-figures` gives a worst slack of the whole block of -0.033 ns setup at the slow corner and -0.014 ns hold at the fast one, where the sign-off command's slack check passes with +0.212 ns and +0.005 ns; the difference between the two sessions was not traced.
 - The trunk stage's rounds in one session gain nothing after the first, and a session can leave more places than it found; the cause was not traced.
 - Duplicates: the ECO's SRAM taps and the port-register step end in the same four lines that move a tap, the tap list of `flow/port_taps.tcl` has the shape of the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script. The clock balance's loop in `flow/global_route_post.tcl` and `flow/eco.tcl` is written twice. The corner loops of `make clock-report` and `make integration-figures` have the same shape.
 
-Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the five changes since, each with its reason, the bench with its figures, coverage and mutants, the tall-strip runs, the constraints of both modes, the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, the ECO steps, setup, hold, slew and capacitance at every corner, the RTL comparison, padding and reserved tracks, the SRAM clock leads, the hand-off views and their checks, and CI (`make ci`).
+Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the five changes since, each with its reason, the bench with its figures, coverage and mutants, the tall-strip runs, the constraints of both modes, the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, the ECO steps, setup, hold, slew and capacitance at every corner, the RTL comparison, padding and reserved tracks, the SRAM clock leads, the hand-off views and their checks, and CI (`make ci`, passed on a fresh clone of 3756378 with an empty HOME: 10 passed).
 
-The trunk stage after the ECO (`TRUNK_STAGE=1`, `5_5` to `5_7`) and the trunk sessions after the ECO steps (`ECO_TRUNK_SESSIONS`) stay in the flow and out of the default build. The stage last ran in the clean run at d54b3b6, and the ECO steps' sessions in the run at d3afa80, with one session each.
+The trunk stage after the ECO (`TRUNK_STAGE=1`, `5_5` to `5_7`) and the trunk sessions after the ECO steps (`ECO_TRUNK_SESSIONS`) stay in the flow and out of the default build. The stage last ran in the clean run at d54b3b6, and the ECO steps' sessions in the run at d3afa80 (one session each).
 
 ## Building
 
