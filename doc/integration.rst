@@ -610,9 +610,9 @@ So on a chip only the first two summary lines mean anything, and the exit code w
 Known limits
 ------------
 
-The sign-off command's clocks check fails on the clean run at 7c028c3, on the port registers' skew
-of ``clk_pix`` at the slow corner. Every other check that had ended when this page was written
-passed, setup, hold, LVS and the lock among them; its DRC was still running.
+The sign-off command's verdict on the clean run at 7c028c3 was SIGNOFF FAIL, on one item of its
+clocks check, the port registers' skew of ``clk_pix`` at the slow corner. Its 30 other checks passed,
+setup, hold, DRC, LVS and the lock among them, and its frozen and levels checks do not apply.
 Of our own scripts, the rule script failed on the clock-layer rule from detailed routing on, and
 the scan check, clock report, view checks and pixel port figures passed. The last layout that the
 sign-off command passed is the run at d3afa80, on the same RTL (run record "The end of the run at
@@ -661,7 +661,7 @@ Every open item is among the rows below.
      - the SRAMs' BIST ports are tied off inside the block and scan does not reach the memories, so the
        chip has no way to test them (see Test)
    * - size
-     - the block has 31,883 logic cells at 12 candidate periods against the planned 31,000, which
+     - the block has 31,749 logic cells at 12 candidate periods against the planned 31,000, which
        the sign-off command allows up to 46,500 (clean run)
    * - DRC and LVS
      - the kit's deck ran with the SRAMs as black boxes, and metal density was not checked, so fill

@@ -120,8 +120,8 @@ splits and SRAM taps changed. Padding and reserved tracks were clean after every
 Sign-off
 --------
 
-The sign-off command on the final database, run again on the same build as told below, had ended every
-check but DRC when this record was written. Setup slack +0.212 ns at the slow corner, hold slack +0.005 ns
+The sign-off command on the final database, run again on the same build as told below, gave SIGNOFF
+FAIL on one item of its clocks check, with 30 checks passed, DRC (5,023 s) and LVS among them. Setup slack +0.212 ns at the slow corner, hold slack +0.005 ns
 at the fast corner, the shift mode's setup slack +17.54 ns:
 
 .. code-block:: text
@@ -132,6 +132,9 @@ at the fast corner, the shift mode's setup slack +17.54 ns:
            fail port_skew/func/slow_1p08V_125C/clk_pix: 0.63092 ns (at most 0.5), u_reset_pix.stage1_q$_DFF_PN0_/CLK at 3.354, mean 2.723; 2 of 112 port registers over
    PASS  lvs          12 of 12 items passed, 1309 s
    PASS  rtl          7 of 7 items passed, 1321 s
+   PASS  drc          3 of 3 items passed, 5023 s
+   figures: bench_pixels_per_kcycle=1000 bench_latency_cycles=13331 synth_cells=39136 die_area_um2=5.5566e+06 core_area_um2=5.4519e+06 cell_area_um2=1.0843e+06 wire_length_um=2.9412e+06 power_mw=74.062 period_ns=8.474 setup_slack_ns=0.21201 hold_slack_ns=0.005204 timed_endpoints=42706 exceptions=7 excepted_endpoints=5110 max_delays_ns=68.474
+   SIGNOFF FAIL potoroo_seg (not signed off): 30 passed; failed: clocks; not applicable: frozen, levels, record
 
 Its power was 74.06 mW on the workload (our sum of its instances), the bench's latency 13,331 cycles and
 its throughput 1,000 pixels per 1,000 cycles, and the mutants 29 of 30 caught (18 of 20 in control).

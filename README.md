@@ -17,7 +17,7 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The current design is the RTL at 5a287c9 with the flow at 7c028c3. Its clean run from a fresh checkout ([runs/clean-run-7c028c3.rst](runs/clean-run-7c028c3.rst)) is **not signed off**: the sign-off command's clocks check fails on one item. The two registers of the `clk_pix` reset synchroniser lie 0.631 ns after the register mean at the slow corner, against the 0.5 ns that the command allows registers on port paths. Every other check of the command that had ended when this README was written passed in both modes at every corner, setup, hold, LVS and the lock among them; DRC was still running. The clock-layer rule is **missed** on that layout (737 places), padding and reserved tracks are met. The figures below, doc/integration.rst and the layout picture come from that run. [runs/signoff.csv](runs/signoff.csv) is still the one that the run at d3afa80 wrote, since the command's run with `--record` on this build had not ended.
+The current design is the RTL at 5a287c9 with the flow at 7c028c3. Its clean run from a fresh checkout ([runs/clean-run-7c028c3.rst](runs/clean-run-7c028c3.rst)) got **SIGNOFF FAIL** from the sign-off command on one item of its clocks check (30 passed; frozen, levels and record not applicable). The two registers of the `clk_pix` reset synchroniser lie 0.631 ns after the register mean at the slow corner, against the 0.5 ns that the command allows registers on port paths. Every other check passed in both modes at every corner, setup, hold, DRC, LVS and the lock among them. The clock-layer rule is **missed** on that layout (737 places), padding and reserved tracks are met. The figures below, [runs/signoff.csv](runs/signoff.csv), doc/integration.rst and the layout picture come from that run.
 
 The last layout that the sign-off command passed is the run at d3afa80 on the same RTL ([runs/eco-estimates-and-port-taps.rst](runs/eco-estimates-and-port-taps.rst)), built by one build resumed at several commits, with 172 clock-layer places. Release 1.0 (tag `v1.0`) is the release run at f68c562 ([runs/release-1.0.rst](runs/release-1.0.rst)), on the RTL before 5a287c9.
 
@@ -27,10 +27,10 @@ The last layout that the sign-off command passed is the run at d3afa80 on the sa
 | register clock 50 MHz, asynchronous; scan shift 25 MHz | both modes constrained and timed; sdc, constrained, exceptions and crossings pass | signoff |
 | one pixel per clock inside a strip (goal: at least 1,000 per 1,000 cycles) | 1,000 | signoff bench |
 | latency at most 16 lines plus 40 cycles (16,424 cycles) | 13,331 cycles | signoff bench |
-| about 31,000 cells with 12 to 24 candidate periods | the size check passes (it allows 1.5 times the plan); 9,718 registers | signoff size |
+| about 31,000 cells with 12 to 24 candidate periods | 31,749 logic cells at 12 candidates and 9,718 registers (the size check allows 1.5 times the plan) | signoff size |
 | outline 1.6:1, northeast notch of 40% by 45%, 52% starting utilisation, die at most 5,556,700 um2 | 2981.76 um by 1863.54 um (5,556,629 um2), notch 1192.80 um by 839.16 um, 52.7% at the start, 55.6% routed (our script over the L-shaped core) | `make utilisation` |
 | full scan, nine chains | 8 chains of 1,204 or 1,205 registers on `clk_pix` and 1 of 81 on `clk_reg` (9,718 in all); our shift simulation passes every chain of the final netlist | `make scan-check` |
-| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; LVS clean; DRC still running when this was written | signoff routing, antenna, drc and lvs |
+| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC and LVS clean | signoff routing, antenna, drc and lvs |
 | the three manufacturability rules with zero violations on the routed block | clock layers **737 places (missed)**, padding 0, reserved tracks 0, on the final database; padding and reserved tracks 0 after every stage | `make check-rules`, `make check-rules-stages` |
 | static IR drop within 3% per rail | 0.59% (7.1 mV, VSS), an estimate; power 74.06 mW on the workload (our split of the sign-off command's figures) | signoff ir and power |
 | clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 2.72 ns and skew 0.893 ns at the slow corner (0.578 ns typical, 0.413 ns fast); SRAM leads 0.69 to 0.83 ns (CLOCK PASS at every corner); clock slew within its limit (signoff clocks); port registers of `clk_pix` 0.631 ns from the mean at the slow corner, **over the 0.5 ns of the sign-off command** | `make clock-report` and signoff clocks |
@@ -39,7 +39,7 @@ The last layout that the sign-off command passed is the run at d3afa80 on the sa
 | no control output unknown after reset (four-state simulation) | passes; fails as it should on a design with unreset outputs | `make xcheck` and `make xcheck-fault` |
 | tall strips past line 65,535 | `test=wrap` (65,560 lines) and `test=wrapend` (65,527 lines) pass | `make bench-wrap` |
 | hand-off views | GDS, LEF abstract with the notch cut out and the chip's Metal5 tracks open, Liberty at three corners from the sign-off extraction of each, netlist, SPEF per corner, SDC, pixel-output pin order; the abstract, Liberty (worst 2.0 ps against 20 ps) and pin order checks pass, and each fails on its planted fault | `make views`, `make views-check`, `make views-check-fault` |
-| SIGNOFF PASS | **not met**: clocks fails on the port registers' skew; every other check that had ended passed, DRC still running when this was written | `signoff run --record` |
+| SIGNOFF PASS | **SIGNOFF FAIL** on the port registers' skew alone (30 passed; frozen, levels and record not applicable) | `signoff run --record` |
 
 Open items (signoff/pending):
 - The port registers' clock skew at the slow corner: 0.631 ns for the reset synchroniser's two registers (`u_reset_pix.stage1_q` and `stage2_q`), on a leaf buffer at the block's south edge below the ungated tree's latest branch. The flow's port-register step looks only at the pixel ports; extended to `rst_pix_n` on a copy of the build, it found no tap within the fanout limit that brings them nearer, so the leaf needs a tap of its own.
