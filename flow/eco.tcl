@@ -401,8 +401,13 @@ foreach inst [$block getInsts] {
 utl::info FLW 874 "$retapped SRAM clock taps moved."
 
 # Leaf buffers of port registers (flow/port_taps.tcl), on the sign-off extraction: what the step
-# at global route left over 0.3 ns from the mean, after the detailed route and the taps above
-foreach net_name [port_taps_move $block $register_mean] {
+# at global route left over 0.3 ns from the mean, after the detailed route and the taps above. Here
+# the ports are all those timed against clk_pix, the reset and the scan chains on clk_pix too,
+# traced as in the functional mode.
+set clk_pix_ports [get_ports {pix_in_* pix_out_* rst_pix_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+    scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+foreach net_name [port_taps_move $block $register_mean $clk_pix_ports 1] {
     dict set changed_clock_nets $net_name 1
 }
 

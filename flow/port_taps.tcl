@@ -11,15 +11,21 @@
 # of clk_pix's buffered tree that brings them nearest to the mean: the buffer's delay as it is
 # now, plus 0.1 ns a millimetre for a longer input wire, which the choice pays twice. A tap keeps
 # its fanout within the limit of 8. Port registers are the registers at the ends of the paths
-# from the pixel ports (the ports that the constraints time against clk_pix with input and
-# output delays) and at the starts of those to them; clock gates are not registers here. Only
+# from the ports that the caller names and at the starts of those to them; clock gates are not
+# registers here. Only
 # leaf buffers of the buffered tree from the clk_pix port move, to nets of that same tree, so
 # that no register leaves its clock gate.
 #
 # The step runs at global route (flow/global_route_post.tcl), so that the route stage routes the
 # changed tree nets with the other trunks on Metal4 and Metal5, and again in the ECO's repair step
-# (flow/eco.tcl) on the sign-off extraction, for what is still over. The caller loads the timing
-# with clock arrivals (the constraints' ::clock_arrival) and sources this file.
+# (flow/eco.tcl) on the sign-off extraction, for what is still over. At global route the ports are
+# the pixel ports (those that the constraints time against clk_pix with input and output delays).
+# In the ECO they are all the ports timed against clk_pix: the pixel ports, rst_pix_n and the
+# scan ports of the chains on clk_pix, traced with scan_en and test_mode low, as the sign-off
+# command's functional mode has them. On the clean run at 7c028c3 the two registers of the clk_pix
+# reset synchroniser, on paths from rst_pix_n, were the only port registers over the command's
+# 0.5 ns. The caller loads the timing with clock arrivals (the constraints' ::clock_arrival) and
+# sources this file.
 
 # Arrival of clk_pix at a pin at the slow corner, or "" where it has none
 proc port_taps_arrival {pin_name} {
@@ -93,10 +99,17 @@ proc port_taps_register_of {pin} {
 
 # Moves the leaf buffers; returns the names of the tree nets whose loads changed. Messages
 # FLW-0914 to FLW-0918.
-proc port_taps_move {block register_mean} {
+proc port_taps_move {block register_mean ports functional} {
     set taps [port_taps_list $block]
     set port_registers [dict create]
-    foreach port [concat [get_ports pix_in_*] [get_ports pix_out_*]] {
+    # The flow's constraints leave scan_en and test_mode free, and through test_mode's reset
+    # bypass every register lies on a path from rst_pix_n. With functional set, both are held
+    # low while the paths are traced, as in the sign-off command's functional mode.
+    set test_ports [get_ports {scan_en test_mode}]
+    if {$functional} {
+        set_case_analysis 0 $test_ports
+    }
+    foreach port $ports {
         if {[get_property $port direction] eq "input"} {
             set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
         } else {
@@ -115,6 +128,11 @@ proc port_taps_move {block register_mean} {
                 }
             }
         }
+    }
+    if {$functional} {
+        unset_case_analysis $test_ports
+        # The search's arrivals are stale once the case analysis changes, until timing is updated
+        sta::worst_slack_cmd max
     }
     set leaves [dict create]
     dict for {inst one} $port_registers {
