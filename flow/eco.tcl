@@ -10,13 +10,16 @@
 # changes the structure (clock buffers and drivers of long nets), and the second repairs slew,
 # setup and hold on parasitics extracted again after the first, because a net whose routing has
 # changed keeps its old extracted parasitics until it is routed again.
+#
+# The cells' Liberty is the flow platform's copy, as in the flow and the sign-off command; the
+# kit's own copy is a later revision whose delays differ by a few percent (scripts/corners.tcl).
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 read_db $::env(ECO_IN)
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach sram $srams {
     read_liberty -corner slow $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
     read_liberty -corner fast $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
