@@ -482,9 +482,11 @@ and puts a strong buffer after each weak driver whose net the command's extracti
 Its second step, after a new extraction, patches the TopMetal1 strap ends over the rail stacks and repairs slew and capacitance with 10% margins, then setup with 0.1 ns of margin, then hold.
 Each step keeps the routed cells in place, except those short of their padding, legalises the new ones and routes only the nets that changed.
 Its second step also moves the clock tap of an SRAM whose lead has left 0.65 to 0.85 ns (see Clocking),
-and the input of each leaf buffer of the ungated tree whose port registers (those at the ends of paths from the pixel ports, and at the starts of paths to them) lie more than 0.3 ns from the mean register arrival at the slow corner, to the net of that tree that brings them nearest to the mean; the sign-off command holds port registers within 0.5 ns of the mean.
+and the input of each leaf buffer of the ungated tree whose port registers lie more than 0.3 ns from the mean register arrival at the slow corner, to the net of that tree that brings them nearest to the mean; the sign-off command holds port registers within 0.5 ns of the mean.
+Port registers there are those at the ends of paths from every port that the constraints time against ``clk_pix`` (the pixel ports, ``rst_pix_n`` and the scan ports of the chains on ``clk_pix``) and at the starts of paths to them, traced with ``scan_en`` and ``test_mode`` low as in the functional mode (from cae0259); the same step at global route traces the pixel ports alone.
+The ECO times the cells with the flow platform's Liberty, which the flow and the sign-off command read, and not the kit's later revision of it (from 26b2d22).
 Before its repairs it gives every net its placement estimate, reads the extraction over it and estimates the changed tap nets again, so that the nets that the resizer changes are timed with estimated wire rather than none (from 036313b).
-Each step ends with the trunk stage on its own output, since its detailed route routes trunks again in the whole range where the new cells go in.
+Each step ends with a trunk step on its own output (``ECO_TRUNK_SESSIONS``), since its detailed route routes trunks again in the whole range where the new cells go in; by default the step runs no session and passes the output on, because one session costs about an hour on this layout.
 From b2c64a5 the route stage ends with the trunk stage as well: its trunk repair in the flow's session left 4 places in the clean run at aaaaa02.
 The trunk repair that the steps ran before in the same session followed the incremental route's guides, and on a copy of the ECO input of 6530846 it left 52 of 53 clock-layer places.
 

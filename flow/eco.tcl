@@ -306,15 +306,18 @@ if {$::env(ECO_STEP) eq "paths"} {
 # slow corner, u_register_bridge.access_addr[3] to read_data[14] (-0.394 ns against its maximum
 # delay of one clk_pix period): an o21ai_1 and a nand4_1 of the read multiplexer drive 90 fF and
 # 94 fF at 1.36 ns and 1.77 ns of slew, which the repair step's estimates had not shown. On the
-# sign-off extraction, each cell of drive strength 1 on a path that misses setup, whose output
-# has more than 0.6 ns of slew, gets an sg13g2_buf_8 at its output that drives its net, as for
-# the weak drivers of the first step.
+# sign-off extraction, each cell of drive strength 1 or 2 on a path that misses setup, whose
+# output has more than 0.6 ns of slew, gets an sg13g2_buf_8 at its output that drives its net, as
+# for the weak drivers of the first step. Strength 2 counts from the run at 26b2d22, whose one
+# missing path (u_pixel_input.advance to pos_pixel[4], -0.039 ns) ran through an nand2_2 that
+# drove 301 fF at 1.47 ns of slew. The step runs twice, each time on the extraction of the
+# database before it (flow/flow.mk); where nothing misses, it passes its input on unchanged.
 set weak_nets [dict create]
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
         set iterm [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $pin]]]
         if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"
-            || ![string match *_1 [[[$iterm getInst] getMaster] getName]]} {
+            || ![regexp {_[12]$} [[[$iterm getInst] getMaster] getName]]} {
             continue
         }
         if {[get_property $pin slew_max] > 0.6} {
@@ -331,6 +334,11 @@ dict for {net_name inst} $weak_nets {
     incr buffered
 }
 utl::info FLW 921 "$buffered weak drivers on failing setup paths buffered."
+if {!$buffered} {
+    # Nothing to change: the routed input, with its fill, is the step's result
+    file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+    exit
+}
 }
 
 if {$::env(ECO_STEP) eq "repair"} {
@@ -410,7 +418,7 @@ utl::info FLW 874 "$retapped SRAM clock taps moved."
 set clk_pix_ports [get_ports {pix_in_* pix_out_* rst_pix_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]
     scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
     scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-foreach net_name [port_taps_move $block $register_mean $clk_pix_ports 1] {
+foreach net_name [port_taps_move $block $register_mean $clk_pix_ports 1 1] {
     dict set changed_clock_nets $net_name 1
 }
 

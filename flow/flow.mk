@@ -87,8 +87,9 @@ $(ROUTE_TRUNK_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb $(TRUNK_SCRIPTS)
 	$(call TRUNK_STEP,$<,$@.tmp,$(FLOW_WORK)/logs-own/5_3_trunks,$(TRUNK_SESSIONS))
 	mv $@.tmp $@
 
-# Each ECO step ends with the trunk stage on its output, so that the trunks that its incremental
-# route took down to Metal2 or Metal3 are on Metal4 and Metal5 again in the step's own database.
+# Each ECO step ends with a trunk step on its output (ECO_TRUNK_SESSIONS sessions of the trunk
+# stage, none by default), which would route the trunks that its incremental route took down to
+# Metal2 or Metal3 on Metal4 and Metal5 again in the step's own database.
 # The two steps are targets of their own, so that a change to the repair step alone restarts there.
 ECO_DRIVERS_RESULT = $(FLOW_RESULTS)/5_4_eco_drivers.odb
 $(ECO_DRIVERS_RESULT): $(ROUTE_TRUNK_RESULT) $(ECO_SCRIPTS) flow/clock_balance.tcl $(TRUNK_SCRIPTS)
@@ -150,22 +151,30 @@ $(TRUNK_FINAL_RESULT): $(TRUNK_HOLD_RESULT) $(TRUNK_SCRIPTS)
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
-# Last ECO step on the routed result (flow/eco.tcl, ECO_STEP=paths): a strong buffer after each weak
-# driver with over 0.6 ns of slew on a path that still misses setup on the sign-off extraction.
-# Its result replaces 5_route.odb.
+# Last ECO steps on the routed result (flow/eco.tcl, ECO_STEP=paths): a strong buffer after each
+# weak driver with over 0.6 ns of slew on a path that still misses setup on the sign-off
+# extraction, in two rounds (5_8 and 5_9), each on the extraction of the database before it, since
+# a round's buffers change the paths that the next extraction shows. The second round's result
+# replaces 5_route.odb.
 ROUTED_RESULT = $(if $(filter 1,$(TRUNK_STAGE)),$(TRUNK_FINAL_RESULT),$(ECO_RESULT))
 ECO_PATHS_RESULT = $(FLOW_RESULTS)/5_8_eco_paths.odb
+ECO_PATHS2_RESULT = $(FLOW_RESULTS)/5_9_eco_paths.odb
+# One round from $(1) to $(2), with its extraction in build/signoff/$(3)
+PATHS_STEP = mkdir -p $(FLOW_WORK)/logs-own; \
+	signoff run signoff/potoroo_seg.toml --only parasitics -D stage=$(basename $(notdir $(1))) --out build/signoff/$(3); \
+	test -s build/signoff/$(3)/parasitics/slow_1p08V_125C.spef -a build/signoff/$(3)/parasitics/slow_1p08V_125C.spef -nt $(1) || exit 1; \
+	$(ECO_RUN) ECO_STEP=paths ECO_IN=$(1) ECO_OUT=$(2).tmp ECO_SPEF_DIR=build/signoff/$(3)/parasitics $(OPENROAD) flow/eco.tcl \
+		> $(FLOW_WORK)/logs-own/$(basename $(notdir $(2))).log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/$(basename $(notdir $(2))).log; exit 1; }; \
+	mv $(2).tmp $(2)
 $(ECO_PATHS_RESULT): $(ROUTED_RESULT) $(ECO_SCRIPTS)
-	mkdir -p $(FLOW_WORK)/logs-own
-	-signoff run signoff/potoroo_seg.toml --only parasitics -D stage=$(basename $(notdir $<)) --out build/signoff/eco-paths
-	test -s build/signoff/eco-paths/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-paths/parasitics/slow_1p08V_125C.spef -nt $<
-	$(ECO_RUN) ECO_STEP=paths ECO_IN=$< ECO_OUT=$@.tmp ECO_SPEF_DIR=build/signoff/eco-paths/parasitics $(OPENROAD) flow/eco.tcl \
-		> $(FLOW_WORK)/logs-own/5_8_eco_paths.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_8_eco_paths.log; exit 1; }
-	mv $@.tmp $@
+	$(call PATHS_STEP,$<,$@,eco-paths)
+
+$(ECO_PATHS2_RESULT): $(ECO_PATHS_RESULT) $(ECO_SCRIPTS)
+	$(call PATHS_STEP,$<,$@,eco-paths2)
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 final: $(if $(filter 1,$(TRUNK_STAGE)),trunks,eco)
-	$(MAKE) --no-print-directory $(ECO_PATHS_RESULT)
+	$(MAKE) --no-print-directory $(ECO_PATHS2_RESULT)
 	$(ORFS) finish
 
 check-floorplan: place
@@ -181,7 +190,8 @@ check-rules:
 RULE_STAGES := 3_place:padding+tracks 4_cts:padding+tracks 5_1_grt:padding+tracks \
 	5_3_trunks:clock+padding+tracks 5_4_eco:clock+padding+tracks \
 	$(if $(filter 1,$(TRUNK_STAGE)),5_5_trunks:clock+padding+tracks 5_6_trunks_hold:clock+padding+tracks \
-	5_7_trunks:clock+padding+tracks) 5_8_eco_paths:clock+padding+tracks 6_final:clock+padding+tracks
+	5_7_trunks:clock+padding+tracks) 5_8_eco_paths:clock+padding+tracks 5_9_eco_paths:clock+padding+tracks \
+	6_final:clock+padding+tracks
 check-rules-stages:
 	mkdir -p $(FLOW_WORK)/logs-own
 	@failed=0; for stage in $(RULE_STAGES); do \

@@ -66,7 +66,7 @@ if {![llength $register_times]} {
 }
 global_route -start_incremental
 set moved_nets [port_taps_move [ord::get_db_block] [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}] \
-    [concat [get_ports pix_in_*] [get_ports pix_out_*]] 0]
+    [concat [get_ports pix_in_*] [get_ports pix_out_*]] 0 0]
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 utl::info FLW 923 "[llength $moved_nets] tree nets changed by the port-register step."

@@ -68,6 +68,30 @@ proc port_taps_buffered_from {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
+# Names of the clock nets from a net up to the clock port, through buffers and clock gates alike,
+# as a dict
+proc port_taps_ancestors {net} {
+    set found [dict create]
+    while {$net ne "NULL" && ![llength [$net getBTerms]] && ![dict exists $found [$net getName]]} {
+        dict set found [$net getName] 1
+        lassign [clock_ends $net] driver sinks
+        if {$driver eq ""} {
+            break
+        }
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        set net $input
+    }
+    return $found
+}
+
 # The nets of clk_pix's buffered tree, each as {net arrival x y} of its driving buffer
 proc port_taps_list {block} {
     set taps {}
@@ -99,7 +123,10 @@ proc port_taps_register_of {pin} {
 
 # Moves the leaf buffers; returns the names of the tree nets whose loads changed. Messages
 # FLW-0914 to FLW-0918.
-proc port_taps_move {block register_mean ports functional} {
+# With loaded set, a tap is judged also by the port registers already below it, which the new
+# branch's load makes later; the ECO sets it, and global route keeps the step as it was on the
+# clean run at 7c028c3, so that the stages up to the route stage stay that run's.
+proc port_taps_move {block register_mean ports functional loaded} {
     set taps [port_taps_list $block]
     set port_registers [dict create]
     # The flow's constraints leave scan_en and test_mode free, and through test_mode's reset
@@ -135,6 +162,9 @@ proc port_taps_move {block register_mean ports functional} {
         sta::worst_slack_cmd max
     }
     set leaves [dict create]
+    # {register {arrival ancestors}}: every port register with an arrival, for the load that a
+    # moved leaf adds to the tap net above it
+    set above [dict create]
     dict for {inst one} $port_registers {
         set clock_pin ""
         foreach iterm [$inst getITerms] {
@@ -147,7 +177,11 @@ proc port_taps_move {block register_mean ports functional} {
         }
         set arrival [port_taps_arrival "[$inst getName]/[[$clock_pin getMTerm] getName]"]
         lassign [clock_ends [$clock_pin getNet]] driver sinks
-        if {$arrival eq "" || $driver eq "" || [[$driver getMTerm] getName] ne "X"} {
+        if {$arrival eq ""} {
+            continue
+        }
+        dict set above $inst [list $arrival [port_taps_ancestors [$clock_pin getNet]]]
+        if {$driver eq "" || [[$driver getMTerm] getName] ne "X"} {
             continue
         }
         dict lappend leaves [$driver getInst] $arrival
@@ -155,6 +189,8 @@ proc port_taps_move {block register_mean ports functional} {
     utl::info FLW 914 "[dict size $port_registers] port registers of clk_pix on [dict size $leaves] leaf buffers."
     set changed [dict create]
     set moved 0
+    # Wire (um) that the moves so far have added to each tap net
+    set added [dict create]
     dict for {inst arrivals} $leaves {
         set output_net [[$inst findITerm X] getNet]
         lassign [clock_ends $output_net] driver sinks
@@ -197,6 +233,20 @@ proc port_taps_move {block register_mean ports functional} {
             set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
             set shift [expr {$arrival + $delay + 0.0001 * max(0.0, $distance - $current_distance) - $pin_arrival}]
             set miss [tcl::mathfunc::max {*}[lmap a $arrivals {expr {abs($a + $shift - $register_mean)}}]]
+            # The new branch loads the tap net, and every port register below it comes later:
+            # 0.1 ns a millimetre of added wire. On the run at 26b2d22 a leaf moved 0.8 mm onto
+            # clknet_2_0_0_clk_pix_regs added 99 fF to it and 0.08 ns to the registers of its
+            # subtree, and a port register there, u_pixel_output.strip_done, came out 0.630 ns
+            # after the mean.
+            set load [expr {0.0001 * ($distance + ([dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0.0))}]
+            if {$loaded} {
+                dict for {register entry} $above {
+                    lassign $entry a nets
+                    if {[dict exists $nets [$net getName]] && ![dict exists $nets [$output_net getName]]} {
+                        set miss [expr {max($miss, abs($a + $load - $register_mean))}]
+                    }
+                }
+            }
             set score [expr {$miss + 0.0001 * max(0.0, $distance - $current_distance)}]
             if {$choice eq "" || $score < $choice_score} {
                 set choice $net
@@ -212,6 +262,10 @@ proc port_taps_move {block register_mean ports functional} {
         }
         dict set changed [$current getName] 1
         dict set changed [$choice getName] 1
+        lassign [clock_ends $choice] choice_driver choice_sinks
+        lassign [[$choice_driver getInst] getLocation] x y
+        dict set added [$choice getName] [expr {([dict exists $added [$choice getName]] ? [dict get $added [$choice getName]] : 0.0)
+            + (abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
         $input disconnect
         $input connect $choice
         utl::info FLW 917 [format "%s: tap moved from %s to %s, port registers up to %.3f ns from the mean estimated." \
