@@ -165,6 +165,7 @@ proc port_taps_move {block register_mean ports functional loaded} {
     # {register {arrival ancestors}}: every port register with an arrival, for the load that a
     # moved leaf adds to the tap net above it
     set above [dict create]
+    set clock_pins [dict create]
     dict for {inst one} $port_registers {
         set clock_pin ""
         foreach iterm [$inst getITerms] {
@@ -181,6 +182,7 @@ proc port_taps_move {block register_mean ports functional loaded} {
             continue
         }
         dict set above $inst [list $arrival [port_taps_ancestors [$clock_pin getNet]]]
+        dict set clock_pins $inst $clock_pin
         if {$driver eq "" || [[$driver getMTerm] getName] ne "X"} {
             continue
         }
@@ -191,6 +193,7 @@ proc port_taps_move {block register_mean ports functional loaded} {
     set moved 0
     # Wire (um) that the moves so far have added to each tap net
     set added [dict create]
+    set moved_leaves [dict create]
     dict for {inst arrivals} $leaves {
         set output_net [[$inst findITerm X] getNet]
         lassign [clock_ends $output_net] driver sinks
@@ -270,8 +273,87 @@ proc port_taps_move {block register_mean ports functional loaded} {
         $input connect $choice
         utl::info FLW 917 [format "%s: tap moved from %s to %s, port registers up to %.3f ns from the mean estimated." \
             [$inst getName] [$current getName] [$choice getName] $choice_miss]
+        dict set moved_leaves $inst 1
         incr moved
     }
     utl::info FLW 918 "$moved leaf buffers of port registers moved."
+    if {$loaded} {
+        foreach net_name [port_taps_move_registers $register_mean $taps $above $clock_pins $moved_leaves $added] {
+            dict set changed $net_name 1
+        }
+    }
+    return [dict keys $changed]
+}
+
+# Port registers over 0.3 ns from the mean whose clock net is no leaf's (it drives buffers of the
+# tree as well), or whose leaf found no tap: the register's own clock pin moves to the net of the
+# buffered tree that brings it nearest to the mean, with the same estimates as a leaf's move. On
+# the run at 26b2d22 u_pixel_output.strip_done hung on clknet_3_0_1_clk_pix_regs, a net of the
+# third level that drives two buffers as well, 0.630 ns after the mean at the slow corner (0.556
+# ns on the clean run at 7c028c3), where the leaf moves could not reach it. Only the ECO runs
+# this, since the repair after it times the paths of the moved register again. Returns the names
+# of the nets whose loads changed. Messages FLW-0924 to FLW-0926.
+proc port_taps_move_registers {register_mean taps above clock_pins moved_leaves added} {
+    set changed [dict create]
+    set moved 0
+    dict for {inst entry} $above {
+        lassign $entry own_arrival own_nets
+        set worst [expr {abs($own_arrival - $register_mean)}]
+        set clock_pin [dict get $clock_pins $inst]
+        set current [$clock_pin getNet]
+        lassign [clock_ends $current] current_driver current_sinks
+        if {$worst <= 0.3 || $current_driver eq "" || [dict exists $moved_leaves [$current_driver getInst]]
+            || [port_taps_buffered_from $current] ne "clk_pix"} {
+            continue
+        }
+        set current_arrival [port_taps_arrival "[[$current_driver getInst] getName]/X"]
+        if {$current_arrival eq ""} {
+            continue
+        }
+        lassign [$inst getLocation] register_x register_y
+        lassign [[$current_driver getInst] getLocation] x y
+        set current_distance [expr {(abs($x - $register_x) + abs($y - $register_y)) / 1000.0}]
+        set choice ""
+        foreach tap $taps {
+            lassign $tap net arrival x y
+            lassign [clock_ends $net] tap_driver tap_sinks
+            if {$net eq $current || [llength $tap_sinks] >= 8} {
+                continue
+            }
+            set distance [expr {(abs($x - $register_x) + abs($y - $register_y)) / 1000.0}]
+            set estimate [expr {$arrival + max(0.0, $own_arrival - $current_arrival + 0.0001 * ($distance - $current_distance))}]
+            set miss [expr {abs($estimate - $register_mean)}]
+            set load [expr {0.0001 * ($distance + ([dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0.0))}]
+            dict for {register other} $above {
+                lassign $other a nets
+                if {$register ne $inst && [dict exists $nets [$net getName]]} {
+                    set miss [expr {max($miss, abs($a + $load - $register_mean))}]
+                }
+            }
+            set score [expr {$miss + 0.0001 * max(0.0, $distance - $current_distance)}]
+            if {$choice eq "" || $score < $choice_score} {
+                set choice $net
+                set choice_score $score
+                set choice_miss $miss
+                set choice_distance $distance
+            }
+        }
+        utl::info FLW 924 [format "%s: port register %.3f ns from the mean (%.3f ns), clocked from %s." \
+            [$inst getName] $worst $register_mean [$current getName]]
+        if {$choice eq "" || $choice_miss >= $worst} {
+            utl::warn FLW 925 "[$inst getName]: no tap brings it nearer to the mean."
+            continue
+        }
+        dict set changed [$current getName] 1
+        dict set changed [$choice getName] 1
+        dict set added [$choice getName] [expr {([dict exists $added [$choice getName]] ? [dict get $added [$choice getName]] : 0.0)
+            + $choice_distance}]
+        $clock_pin disconnect
+        $clock_pin connect $choice
+        utl::info FLW 926 [format "%s: clock moved from %s to %s, %.3f ns from the mean estimated." \
+            [$inst getName] [$current getName] [$choice getName] $choice_miss]
+        incr moved
+    }
+    utl::info FLW 926 "$moved port registers moved to other taps."
     return [dict keys $changed]
 }
