@@ -484,8 +484,10 @@ Each step keeps the routed cells in place, except those short of their padding, 
 Its second step also moves the clock tap of an SRAM whose lead has left 0.65 to 0.85 ns (see Clocking),
 and the input of each leaf buffer of the ungated tree whose port registers lie more than 0.3 ns from the mean register arrival at the slow corner, to the net of that tree that brings them nearest to the mean; the sign-off command holds port registers within 0.5 ns of the mean.
 Port registers there are those at the ends of paths from every port that the constraints time against ``clk_pix`` (the pixel ports, ``rst_pix_n`` and the scan ports of the chains on ``clk_pix``) and at the starts of paths to them, traced with ``scan_en`` and ``test_mode`` low as in the functional mode (from cae0259); the same step at global route traces the pixel ports alone.
+In the ECO a tap is also judged by the port registers already below it, which the new branch makes later by 0.1 ns a millimetre, and a port register whose own clock net also drives buffers of the tree, so that no leaf can move for it, has its clock pin moved to a tap in the same way (from 49744c1).
 The ECO times the cells with the flow platform's Liberty, which the flow and the sign-off command read, and not the kit's later revision of it (from 26b2d22).
 Before its repairs it gives every net its placement estimate, reads the extraction over it and estimates the changed tap nets again, so that the nets that the resizer changes are timed with estimated wire rather than none (from 036313b).
+Its last step, in two rounds (``5_8_eco_paths`` and ``5_9_eco_paths``), each on the sign-off extraction of the database before it, puts an ``sg13g2_buf_8`` after each driver of strength 1 or 2 with over 0.6 ns of slew on a path that still misses setup; a round with nothing to mend passes its input on.
 Each step ends with a trunk step on its own output (``ECO_TRUNK_SESSIONS``), since its detailed route routes trunks again in the whole range where the new cells go in; by default the step runs no session and passes the output on, because one session costs about an hour on this layout.
 From b2c64a5 the route stage ends with the trunk stage as well: its trunk repair in the flow's session left 4 places in the clean run at aaaaa02.
 The trunk repair that the steps ran before in the same session followed the incremental route's guides, and on a copy of the ECO input of 6530846 it left 52 of 53 clock-layer places.

@@ -334,7 +334,31 @@ dict for {net_name inst} $weak_nets {
     incr buffered
 }
 utl::info FLW 921 "$buffered weak drivers on failing setup paths buffered."
-if {!$buffered} {
+
+# Hold on the extraction
+# The repair step's hold repair works on estimates for the nets that its taps changed, and on the
+# extraction of its result in the run at 49744c1 the scan path from u_pixel_input.entry[33] to
+# entry[4] missed hold by 0.023 ns at the fast corner, between two port-register leaves that the
+# step had moved. Each round therefore repairs hold with the repair step's margins on the
+# extraction, the buffered nets and the new ones estimated again (as in the repair step).
+set cells_before [llength [$block getInsts]]
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+foreach inst [$block getInsts] {
+    if {[dict exists $routed_master $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            est::estimate_parasitic_net [sta::find_net [string map {\\ {}} [[$iterm getNet] getName]]]
+        }
+    }
+}
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 -verbose
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+utl::info FLW 927 "$hold_cells cells added by the hold repair."
+if {!$buffered && !$hold_cells} {
     # Nothing to change: the routed input, with its fill, is the step's result
     file copy -force $::env(ECO_IN) $::env(ECO_OUT)
     exit

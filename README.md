@@ -74,7 +74,7 @@ Verilator, Icarus Verilog, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_
 | `make bench-wrap` | the testbench's tall-strip runs (`test=wrap`, 65,560 lines, and `test=wrapend`, 65,527 lines), about 14 minutes |
 | `make model-check` | the reference model's self-test |
 | `make vectors` | regenerates the bench data in tests/cases from the model |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `trunks`, `final` | the flow stages, each saving its database under build/flow/results (`eco` repairs the routed block with the sign-off extraction in two steps, and `final` adds its paths step; `trunks` routes clock trunks that run on Metal2 or Metal3 again on Metal4 and Metal5 after the ECO, and runs only with `TRUNK_STAGE=1`) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `trunks`, `final` | the flow stages, each saving its database under build/flow/results (`eco` repairs the routed block with the sign-off extraction in two steps, and `final` adds its paths step in two rounds; `trunks` routes clock trunks that run on Metal2 or Metal3 again on Metal4 and Metal5 after the ECO, and runs only with `TRUNK_STAGE=1`) |
 | `make xcheck` | four-state simulation in Icarus: no control output is unknown after reset |
 | `make check-floorplan` | holds the placed database and the flow's settings to the floorplan and scan targets |
 | `make check-rules` | the three manufacturability rules on the final database, each with its violation count |
