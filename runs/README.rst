@@ -416,7 +416,7 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 0
      - 1.0839e+06 um2 of cells
      - eco-estimates-and-port-taps.rst
-   * - clean run at 7c028c3 (port-register taps at global route, a losing trunk session discarded, no trunk sessions after the ECO steps); SIGNOFF FAIL (clocks: port skew of the reset synchroniser), clock-layer rule missed (737)
+   * - clean run at 7c028c3 (port-register taps at global route, a losing trunk session discarded, no trunk sessions after the ECO steps); SIGNOFF FAIL (clocks: port skew of the reset synchroniser's first stage and ``u_pixel_output.strip_done``), clock-layer rule missed (737)
      - 7c028c3 (started at 65722e2 and 9236469, see its record)
      - sign-off
      - +0.212

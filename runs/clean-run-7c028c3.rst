@@ -147,10 +147,15 @@ The reset synchroniser's registers
 ----------------------------------
 
 The sign-off command counts 112 port registers of ``clk_pix``, and the port-register step of the flow
-looks only at the 97 on the pixel ports. The two that fail are ``u_reset_pix.stage1_q`` and ``stage2_q``,
-on ``clkbuf_leaf_46_clk_pix_regs`` at (1841.3, 15.1), the block's south edge, whose input net
+looks only at the 97 on the pixel ports. The worst is ``u_reset_pix.stage1_q``, on
+``clkbuf_leaf_46_clk_pix_regs`` at (1841.3, 15.1), the block's south edge, whose input net
 ``clknet_3_1_1_clk_pix_regs`` is the last of nine levels of the ungated tree (3.36 ns at its driver's
-output on the extraction of the repair step's result, against a register mean of 2.72 ns).
+output on the extraction of the repair step's result, against a register mean of 2.72 ns). The second of
+the two over is ``u_pixel_output.strip_done`` (0.556 ns after the mean, our session on the same
+extraction, read later; run record "ECO runs at 26b2d22 and b655adb"), whose clock net
+``clknet_3_0_1_clk_pix_regs`` also drives buffers of the tree, so that no leaf move reaches it. An
+earlier version of this record named the synchroniser's second stage instead, which the command does
+not count.
 
 On a copy of the build, the paths step was run once more with the port-register step extended to the
 registers on paths from ``rst_pix_n`` (under the functional mode's case analysis, since with ``test_mode``
