@@ -22,11 +22,11 @@ pixel-output pin order.
 Each Liberty model is written by an OpenROAD session of its own, because one session with
 several corners would give the fast model the slow clock-to-output times.
 
-Every figure on this page comes from the clean run at 7c028c3 unless it names another run
-(run record "Clean run at 7c028c3: port-register taps at global route"): ``make signoff
-FLOW_THREADS=8`` from a clean checkout, synthesis to the final stage with the ECO, ``make views``,
-the sign-off command in both modes at the three corners, and our scan check, rule script, clock
-report (``scripts/clock_report.tcl``), view checks and pixel port figures
+Every figure on this page comes from the sign-off run unless it names another run (run record
+"ECO runs at 26b2d22 and b655adb"): a clean run at c34d07c from an empty build, ``make signoff
+FLOW_THREADS=8 SIGNOFF_ARGS=--record``, that is the flow to GDS, ``make views``, the sign-off
+command in both modes at the three corners, and our scan check,
+rule script, clock report (``scripts/clock_report.tcl``), view checks and pixel port figures
 (``make integration-figures``, one OpenROAD session a corner on the final database with the
 functional constraints and the sign-off command's Liberty and extraction of that corner).
 Release 1.0 is the block of the release run at f68c562 (run record "Release 1.0: make signoff from
@@ -79,7 +79,7 @@ Abstract and routing over the block
    :header-rows: 1
 
    * - Layer
-     - In the abstract of the clean run
+     - In the abstract of the sign-off run
      - What the chip may do over the block
    * - Metal1 to Metal4
      - one obstruction over the L-shaped block
@@ -107,7 +107,7 @@ The reserved tracks are feed-throughs for the chip's east-west routing across th
 over the whole rectangle, and ``scripts/abstract_lshape.py`` turns it into the L-shaped one with
 the reserved tracks, every pin and TopMetal2 open. ``make views-check`` reads it back with the
 kit's technology LEF and checks every port's edge and layer, the outline and notch, the supply
-pins and the reserved tracks. In the clean run it passed, as did its checks of the Liberty models
+pins and the reserved tracks. In the sign-off run it passed, as did its checks of the Liberty models
 and of the pixel-output pin order.
 
 Pins
@@ -184,7 +184,7 @@ The chip connects from TopMetal2 with TopVia2 at each crossing of its straps and
      - 62.58 + 75.6 n, n = 0 to 38, and 38.76, 846.00, 1749.36
      - 11.34 to 1852.20, or to 1013.04 for the 16 straps under the notch
 
-These are read from the abstract of the clean run, and the SRAM straps from its final database.
+These are read from the abstract of the sign-off run, and the SRAM straps from its final database.
 The three extra VSS straps serve rows that end at an SRAM or at the notch on both sides, whose
 rails would otherwise reach VSS nowhere.
 
@@ -212,14 +212,14 @@ The sign-off command holds the block to the whole 3%, and the 1.0% share is our 
      - 0.02 mW
    * - mean supply current, from the total at 1.2 V
      - 62 mA
-   * - static IR drop on VDD, worst instance at (1265.3, 226.8)
+   * - static IR drop on VDD, worst instance at (1271.8, 226.3)
      - 6.4 mV (0.53%)
    * - static IR drop on VSS, worst instance at (1245.8, 223.4)
      - 7.1 mV (0.59%)
 
 The total and both drops include the SRAMs' share, so they are estimates too.
-Both worst instances lie in the lower line-store channel, a filler cell on VDD and a clock buffer of
-the line store's lower advance clock on VSS, and both drops are inside the block's 1.0% share.
+Both worst instances lie in the lower line-store channel, clock buffers of the line store's lower
+advance clock, and both drops are inside the block's 1.0% share.
 The split by kind of cell is ours, from the sign-off command's power of each instance.
 The activity comes from a simulation without cell delays, which leaves glitch power out.
 
@@ -232,15 +232,15 @@ Clocks
    * - Port
      - Functional
      - Scan shift
-     - Slow Liberty view of the clean run: pin capacitance, minimum and maximum clock tree path (rising edge)
+     - Slow Liberty view of the sign-off run: pin capacitance, minimum and maximum clock tree path (rising edge)
    * - ``clk_pix``
      - 118 MHz (8.474 ns), the pixel streams, the register file and every SRAM
      - 25 MHz (40 ns) from the tester, chains 0 to 7
-     - 0.205 pF, 1.58 ns, 3.12 ns
+     - 0.201 pF, 1.59 ns, 2.97 ns
    * - ``clk_reg``
      - 50 MHz (20 ns), asynchronous to ``clk_pix``, the register side of the bridge
      - 25 MHz (40 ns) from the tester, chain 8
-     - 0.059 pF, 0.56 ns, 0.59 ns
+     - 0.058 pF, 0.56 ns, 0.59 ns
 
 The block has no clock multiplexer. In scan test the chip brings the tester's 25 MHz clock to
 both clock pins.
@@ -264,27 +264,25 @@ The table gives the insertion delay from each clock pin to the block's registers
      - SRAM clock pins ahead of the ``clk_pix`` mean (ns), line-store banks, peak map, label map
      - port registers' spread from the mean (ns), ``clk_pix``, ``clk_reg``
    * - slow (1.08 V, 125 C, max RC)
-     - 2.527, 2.722, 3.420
-     - 0.691, 0.700, 0.715
-     - 0.69 to 0.78, 0.83, 0.73
-     - 0.631 (over the limit), within the limit
+     - 2.530, 2.718, 3.295
+     - 0.692, 0.700, 0.715
+     - 0.70 to 0.79, 0.83, 0.73
+     - within the limits
    * - typical (1.20 V, 25 C)
-     - 1.629, 1.756, 2.207
-     - 0.440, 0.447, 0.456
+     - 1.633, 1.755, 2.134
+     - 0.441, 0.447, 0.457
      - 0.46 to 0.52, 0.55, 0.48
      - within the limits
    * - fast (1.32 V, -40 C, min RC)
-     - 1.127, 1.224, 1.541
+     - 1.133, 1.223, 1.502
      - 0.302, 0.308, 0.314
      - 0.33 to 0.37, 0.39, 0.34
      - within the limits
 
-All columns but the last come from our clock report of the clean run, with the sign-off
+All columns but the last come from our clock report of the sign-off run, with the sign-off
 command's extraction of each corner. The last is the sign-off command's check in the same run
 that every register on a port path lies within 0.5 ns (``clk_pix``) or 0.6 ns (``clk_reg``) of the
-mean. At the slow corner the two registers of the ``clk_pix`` reset synchroniser lie 0.631 ns after
-it, which fails that check (see Known limits). They sample ``rst_pix_n``, which the chip may change
-at any time (see Resets), so the chip's timing of the pixel ports is not affected.
+mean, which passed at every corner.
 The wider ``clk_pix`` spread between the minimum and the maximum is inside the block and is
 timed there. It does not reach the ports.
 
@@ -295,7 +293,7 @@ back.
 This lead is internal and the chip has nothing to do for it.
 The minimum and maximum clock tree paths of the Liberty views are extremes without derate, not a
 balance point, so the chip should balance on the mean in the table above.
-In the clean run every SRAM's lead at the slow corner lies inside the 0.6 to 0.9 ns planned in
+In the sign-off run every SRAM's lead at the slow corner lies inside the 0.6 to 0.9 ns planned in
 Potoroo-SEG floorplan, clocking and power grid, section Clock budget.
 
 Port budgets
@@ -372,34 +370,35 @@ The chip gets the whole budget whatever the slack.
      - ``pix_out_ready`` setup and hold slack (ns)
      - west ``pix_in_*`` inputs, setup and hold slack (ns)
    * - slow
-     - 4.385, 2.925
-     - 0.203
-     - 2.929, 0.321
-     - 0.183, 0.459
-     - 0.283, 0.806
+     - 4.433, 2.950
+     - 0.233
+     - 2.845, 0.318
+     - 0.328, 0.713
+     - 0.221, 0.981
    * - typical
-     - 2.727, 1.845
-     - 0.089
-     - 3.567, 0.153
-     - 2.032, 0.199
-     - 2.162, 0.418
+     - 2.745, 1.867
+     - 0.113
+     - 3.521, 0.150
+     - 2.138, 0.409
+     - 2.112, 0.538
    * - fast
-     - 1.820, 1.260
-     - 0.037
-     - 3.914, 0.073
-     - 3.074, 0.056
-     - 3.142, 0.206
+     - 1.814, 1.280
+     - 0.057
+     - 3.894, 0.068
+     - 3.164, 0.231
+     - 3.111, 0.300
 
-The latest output is ``pix_out_data[15]`` at the slow corner and ``pix_out_data[11]`` at the
-typical and fast ones. The earliest is ``pix_out_data[0]`` at every corner.
+The latest output is ``pix_out_data[15]`` and the earliest ``pix_out_data[0]`` at every corner.
 The register mean is the ``clk_pix`` mean in the Clocks table.
 ``pix_out_ready`` has the least setup margin of the notch-side ports, because it drives the hold of
 every output register and the output buffer's write enable.
 At the fast corner the compression engine's hold time, and its clock skew to our mean, must fit
-in the 0.037 ns from the register mean to the earliest output, less its own uncertainty.
-The same sessions gave a worst setup slack of the whole block of -0.033 ns at the slow corner and a
-worst hold slack of -0.014 ns at the fast one, where the sign-off command's slack check passed at
-every corner in both modes. The difference between the two sessions was not traced.
+in the 0.057 ns from the register mean to the earliest output, less its own uncertainty.
+The same sessions gave a worst setup slack of the whole block of +0.083 ns at the slow corner and a
+worst hold slack of +0.014 ns at the fast one; the sign-off command's slack check passed at every
+corner in both modes. These sessions read the same cell Liberty as the sign-off command, the flow
+platform's copy; the kit's own copy, a later revision, gives cell delays about 3% longer (run
+record "ECO runs at 26b2d22 and b655adb").
 
 Resets
 ------
@@ -454,7 +453,7 @@ It also gives 16 register-domain resets during a checked strip, each followed by
 in the first cycle after it.
 Bench run ``test=resetack`` drops ``rst_pix_n`` just off every clock edge of a transfer, the
 ``reg_ack`` cycle included.
-Both runs passed in the clean run on the RTL, the synthesised netlist and the final netlist.
+Both runs passed in the sign-off run on the RTL, the synthesised netlist and the final netlist.
 Shorter reset pulses than 40 ns were not simulated.
 
 Test
@@ -479,7 +478,7 @@ order of each chain.
      - ``clk_reg``
      - 81 registers
 
-All 9,718 registers are on a chain, and the scan check of the clean run shifted a pattern through
+All 9,718 registers are on a chain, and the scan check of the sign-off run shifted a pattern through
 every chain of the final netlist without an error.
 In the RTL ``scan_out`` is tied low, because the chains are stitched by the flow, so a chip
 simulation of scan needs the netlist from ``make views``.
@@ -531,7 +530,7 @@ The product's yield review sets three rules, which the flow applies on top of th
      - every routed shape of such a net on another layer, a via's landing pad included, with any
        part outside the net's own pins' boxes grown by 1 um, and the length outside (before detailed
        routing, every route guide on another layer that touches no grown pin box)
-     - 737 places on 57 of 1,053 nets, all routed, 4,465.6 um outside the grown pin boxes
+     - 717 places on 56 of 1,053 nets, all routed, 4,348.6 um outside the grown pin boxes
    * - one placement site of padding on each side of scan flops and of cells with four or more inputs
      - every such cell with less than one site to its neighbour in the row, where fill and decap
        cells count as free
@@ -539,12 +538,12 @@ The product's yield review sets three rules, which the flow applies on top of th
    * - one Metal5 track in four, across the whole outline, is left for the chip's own routing
      - every reserved track without a blockage from the die's west edge to its east edge, and
        every Metal5 shape of ours within spacing of one
-     - 0 on 1,109 tracks and 51,882 Metal5 shapes
+     - 0 on 1,109 tracks and 51,968 Metal5 shapes
 
 Padding and reserved tracks are clean after every stage. The clock-layer rule counts 66 places
 (132.1 um) after the route stage, most of them one-track Metal3 jogs of trunks that run on Metal4
-beside a line-store bank's west edge. The ECO adds the rest (644 places after its drivers step and
-737 after its repair step): its relays, splits and tap moves add branches to tree nets above the
+beside a line-store bank's west edge. The ECO adds the rest (717 places after its repair step, and
+no change in its paths rounds): its relays, splits and tap moves add branches to tree nets above the
 leaf level, and its incremental route takes them onto Metal2 and Metal3.
 
 A leaf net is one that reaches the clock pin of a register, latch or SRAM. The script walks from
@@ -568,13 +567,14 @@ It exits with 1 on any violation and on a rule that it could not check, which it
 A rule that is left out prints ``not selected`` in the checked column and does not count towards
 the verdict. ``make check-rules-stages`` uses it after each stage of the flow that legalises cells:
 padding and reserved tracks after placement, the tree and global route, and all three rules after
-detailed route, the ECO and the final stage, with one log for each in ``build/flow/logs-own``.
+detailed route, the ECO, its paths rounds and the final stage, with one log for each in
+``build/flow/logs-own``.
 ``make check-rules-fault`` plants one violation of each rule in memory on the final database
 (``scripts/manufacturing_rules_faults.tcl``: one clock trunk rerouted as 20 um of Metal3 away from
 its pins and another as 80 um of Metal2 that starts on its driver's pin, one scan flop moved against
 its left neighbour, one reserved track's blockage removed) and passes only when the script fails with
 a count on every rule and names both trunks among its places. ``make signoff`` runs all three targets.
-On the final database of the clean run it began and ended as follows:
+On the final database of the sign-off run it began and ended as follows:
 
 .. code-block:: text
 
@@ -583,9 +583,9 @@ On the final database of the clean run it began and ended as follows:
    clock: eco_clock_relay_net_42 on Metal2 at (2441.18 859.64), segment, 4.17 um outside 1 um of its pins
 
    rule                                                                     checked                            violations
-   clock nets above the leaf level on Metal4 and Metal5                     1053 of 1053 nets routed, 4465.6 um off 737
+   clock nets above the leaf level on Metal4 and Metal5                     1053 of 1053 nets routed, 4348.6 um off 717
    one site of padding beside scan flops and cells of four or more inputs   10787 cells                        0
-   one Metal5 track in four left for the chip                               1109 tracks, 51882 Metal5 shapes   0
+   one Metal5 track in four left for the chip                               1109 tracks, 51968 Metal5 shapes   0
    MANUFACTURABILITY FAIL
 
 A padding violation prints as ``padding: CELL at (X Y), gaps LEFT and RIGHT um``.
@@ -610,13 +610,9 @@ So on a chip only the first two summary lines mean anything, and the exit code w
 Known limits
 ------------
 
-The sign-off command's verdict on the clean run at 7c028c3 was SIGNOFF FAIL, on one item of its
-clocks check, the port registers' skew of ``clk_pix`` at the slow corner. Its 30 other checks passed,
-setup, hold, DRC, LVS and the lock among them, and its frozen and levels checks do not apply.
+The sign-off command's verdict on the sign-off run was SIGNOFF PASS.
 Of our own scripts, the rule script failed on the clock-layer rule from detailed routing on, and
-the scan check, clock report, view checks and pixel port figures passed. The last layout that the
-sign-off command passed is the run at d3afa80, on the same RTL (run record "The end of the run at
-64743d2, the ECO's estimates, and the port registers' clock taps"), with 172 clock-layer places.
+the scan check, clock report, view checks and pixel port figures passed.
 Every open item is among the rows below.
 
 .. list-table::
@@ -624,15 +620,9 @@ Every open item is among the rows below.
 
    * - Item
      - In plain words
-   * - port registers' clock skew
-     - the sign-off command holds every register on a port path within 0.5 ns of the mean
-       ``clk_pix`` arrival. At the slow corner the reset synchroniser's two registers, on a leaf
-       buffer at the block's south edge below a late branch of the tree, lie 0.631 ns after the
-       mean, and the check fails. The pixel ports' registers pass. The port-register step of the
-       flow does not look at the reset's registers yet.
    * - clock-layer rule
      - clock nets above the leaf level still run on Metal2 or Metal3 for more than 1 um. The rule
-       script counts 737 places on 57 trunks on the final database, 66 of them after the route
+       script counts 717 places on 56 trunks on the final database, 66 of them after the route
        stage and the rest from the ECO's changes to the tree, which its incremental route takes
        onto Metal2 and Metal3. The attempts so far are the global router's clock layers, the trunk
        pass before detailed routing, the trunk repair after each detailed route, the trunk stage
@@ -640,12 +630,12 @@ Every open item is among the rows below.
        "Clock trunks on Metal2 and Metal3", "Trunk stage on the release build" and "Clean run at
        7c028c3: port-register taps at global route").
    * - clock skew
-     - ``clk_pix`` skew over its registers is 0.89 ns at the slow corner in the clock report,
+     - ``clk_pix`` skew over its registers is 0.77 ns at the slow corner in the clock report,
        against the budget of 0.5 ns in Potoroo-SEG floorplan, clocking and power grid, section
-       Clock budget. At the fast corner it is 0.41 ns against 0.25 ns. Setup and hold pass
+       Clock budget. At the fast corner it is 0.37 ns against 0.25 ns. Setup and hold pass
        with it at every corner, and the chip sees only the insertion delay.
    * - bench mutants
-     - three planted faults survive the bench in the clean run: an inverted peak-map clock,
+     - three planted faults survive the bench in the sign-off run: an inverted peak-map clock,
        ``stage2_first`` of the line store's window side without a reset, and the capture enable of
        bank 2 held on. We argue that none can change a port (run record "Mutant survivors of the
        ECO run"), but there is no formal proof.
@@ -672,6 +662,6 @@ Every open item is among the rows below.
    * - Liberty views
      - ``make views`` times each corner with the sign-off command's extraction of that corner, and
        ``make views-check`` compares every port arc with the block's own timing on the routed
-       database within 20 ps (2.0 ps at worst in the clean run). The models hold only the latest
-       clock-to-output, which at the slow corner is up to 59 ps later than the earliest in the clean
-       run, so a chip hold check on the pixel outputs that uses the model is optimistic by that much.
+       database within 20 ps (1.9 ps at worst in the sign-off run). The models hold only the latest
+       clock-to-output, which at the slow corner was up to 59 ps later than the earliest in the clean
+       run at 7c028c3 (not measured again), so a chip hold check on the pixel outputs that uses the model is optimistic by that much.

@@ -426,3 +426,33 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 0
      - 55.6%
      - clean-run-7c028c3.rst
+   * - ECO run at 26b2d22 on the layout of 7c028c3 (every port on clk_pix traced, the platform's Liberty); sign-off stopped in its DRC: setup and port skew (``u_pixel_output.strip_done``) failed, clock-layer rule missed (677)
+     - 26b2d22
+     - sign-off, stopped in DRC
+     - -0.039
+     - -0.131
+     - passed
+     - 0
+     - not run
+     - 55.6%
+     - eco-runs-26b2d22-b655adb.rst
+   * - ECO run at b655adb on the layout of 7c028c3 (load term, register moves, two paths rounds with hold repair); sign-off at c34d07c cut off in its DRC when the machine stopped, every other check passed; clock-layer rule missed (717)
+     - b655adb (from 26b2d22 and 49744c1, see its record)
+     - sign-off (DRC unfinished)
+     - +0.083
+     - 0
+     - +0.014
+     - 0
+     - not finished
+     - 55.6%
+     - eco-runs-26b2d22-b655adb.rst
+   * - clean run at c34d07c from an empty build (the flow of b655adb); SIGNOFF PASS, same layout and figures as the run above, clock-layer rule missed (717)
+     - c34d07c
+     - sign-off
+     - +0.083
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 55.6%
+     - eco-runs-26b2d22-b655adb.rst

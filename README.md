@@ -7,7 +7,7 @@ It is one flat block, `potoroo_seg`, in IHP SG13G2 with ten kit SRAMs.
 
 ![Routed block](doc/layout.png)
 
-The block as the clean run at 7c028c3 built it (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final database): SRAMs in dark grey, the notch in pink, and registers coloured by unit,
+The block of the sign-off run at c34d07c (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final database): SRAMs in dark grey, the notch in pink, and registers coloured by unit,
 with the line store in blue along its two channels and the anchored crossbar registers east of the banks, the estimator in orange under the peak map, and the edge detector in light green below the notch.
 Combinational cells carry no unit's name after flat synthesis and are grey.
 
@@ -17,47 +17,47 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The current design is the RTL at 5a287c9 with the flow at 7c028c3. Its clean run from a fresh checkout ([runs/clean-run-7c028c3.rst](runs/clean-run-7c028c3.rst)) got **SIGNOFF FAIL** from the sign-off command on one item of its clocks check (30 passed; frozen, levels and record not applicable). The two registers of the `clk_pix` reset synchroniser lie 0.631 ns after the register mean at the slow corner, against the 0.5 ns that the command allows registers on port paths. Every other check passed in both modes at every corner, setup, hold, DRC, LVS and the lock among them. The clock-layer rule is **missed** on that layout (737 places), padding and reserved tracks are met. The figures below, [runs/signoff.csv](runs/signoff.csv), doc/integration.rst and the layout picture come from that run.
+The current design is the RTL at 5a287c9 with the flow at b655adb. Its sign-off run is a clean run at c34d07c from an empty build (`make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`, record [runs/eco-runs-26b2d22-b655adb.rst](runs/eco-runs-26b2d22-b655adb.rst)): **SIGNOFF PASS** from the sign-off command (31 checks passed; frozen, levels and record not applicable). The clock-layer rule is **missed** on that layout (717 places), padding and reserved tracks are met. The figures below, [runs/signoff.csv](runs/signoff.csv), doc/integration.rst and the layout picture come from that run. It gave the same layout picture, rule counts, slacks and power as the ECO run at b655adb, which kept the layout of the clean run at 7c028c3 up to the route stage.
 
-The last layout that the sign-off command passed is the run at d3afa80 on the same RTL ([runs/eco-estimates-and-port-taps.rst](runs/eco-estimates-and-port-taps.rst)), built by one build resumed at several commits, with 172 clock-layer places. Release 1.0 (tag `v1.0`) is the release run at f68c562 ([runs/release-1.0.rst](runs/release-1.0.rst)), on the RTL before 5a287c9.
+Release 1.0 (tag `v1.0`) is the release run at f68c562 ([runs/release-1.0.rst](runs/release-1.0.rst)), on the RTL before 5a287c9.
 
-| Target (specification) | Measured in the clean run at 7c028c3 | Check |
+| Target (specification) | Measured in the sign-off run (clean run at c34d07c) | Check |
 |---|---|---|
-| pixel clock 118 MHz (8.474 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | setup WNS +0.212 ns (slow corner), hold WNS +0.005 ns (fast corner); the shift mode's setup slack is +17.5 ns | signoff slack |
+| pixel clock 118 MHz (8.474 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | setup WNS +0.083 ns (slow corner), hold WNS +0.014 ns (fast corner); the shift mode's setup slack is +17.5 ns | signoff slack |
 | register clock 50 MHz, asynchronous; scan shift 25 MHz | both modes constrained and timed; sdc, constrained, exceptions and crossings pass | signoff |
 | one pixel per clock inside a strip (goal: at least 1,000 per 1,000 cycles) | 1,000 | signoff bench |
 | latency at most 16 lines plus 40 cycles (16,424 cycles) | 13,331 cycles | signoff bench |
 | about 31,000 cells with 12 to 24 candidate periods | 31,749 logic cells at 12 candidates and 9,718 registers (the size check allows 1.5 times the plan) | signoff size |
 | outline 1.6:1, northeast notch of 40% by 45%, 52% starting utilisation, die at most 5,556,700 um2 | 2981.76 um by 1863.54 um (5,556,629 um2), notch 1192.80 um by 839.16 um, 52.7% at the start, 55.6% routed (our script over the L-shaped core) | `make utilisation` |
 | full scan, nine chains | 8 chains of 1,204 or 1,205 registers on `clk_pix` and 1 of 81 on `clk_reg` (9,718 in all); our shift simulation passes every chain of the final netlist | `make scan-check` |
-| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC and LVS clean | signoff routing, antenna, drc and lvs |
-| the three manufacturability rules with zero violations on the routed block | clock layers **737 places (missed)**, padding 0, reserved tracks 0, on the final database; padding and reserved tracks 0 after every stage | `make check-rules`, `make check-rules-stages` |
-| static IR drop within 3% per rail | 0.59% (7.1 mV, VSS), an estimate; power 74.06 mW on the workload (our split of the sign-off command's figures) | signoff ir and power |
-| clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 2.72 ns and skew 0.893 ns at the slow corner (0.578 ns typical, 0.413 ns fast); SRAM leads 0.69 to 0.83 ns (CLOCK PASS at every corner); clock slew within its limit (signoff clocks); port registers of `clk_pix` 0.631 ns from the mean at the slow corner, **over the 0.5 ns of the sign-off command** | `make clock-report` and signoff clocks |
+| routing on Metal1 to Metal5, no overflow, no DRC | global route without overflow, detailed route and antennas clean; DRC clean with the kit's deck (862 rules, SRAMs as black boxes, density not checked) and LVS clean | signoff routing, antenna, drc and lvs |
+| the three manufacturability rules with zero violations on the routed block | clock layers **717 places (missed)**, padding 0, reserved tracks 0, on the final database; padding and reserved tracks 0 after every stage | `make check-rules`, `make check-rules-stages` |
+| static IR drop within 3% per rail | 0.59% (7.1 mV, VSS), an estimate; power 74.1 mW on the workload (our split of the sign-off command's figures) | signoff ir and power |
+| clock tree: fanout 8, deliberate SRAM lead of about 0.75 ns, clock slew 150 ps at the typical corner | `clk_pix` mean insertion 2.72 ns and skew 0.765 ns at the slow corner (0.502 ns typical, 0.369 ns fast); SRAM leads 0.70 to 0.83 ns (CLOCK PASS at every corner); clock slew and the port registers' skew within the sign-off command's limits at every corner | `make clock-report` and signoff clocks |
 | bench mutants: 85% of 30, 70% of 20 in control | 96.7% and 90% (29 of 30, 18 of 20, one control mutant equivalent) | signoff mutants |
 | coverage: 90% of lines and branches | the coverage check passes (3 of 3 items) | signoff coverage |
 | no control output unknown after reset (four-state simulation) | passes; fails as it should on a design with unreset outputs | `make xcheck` and `make xcheck-fault` |
 | tall strips past line 65,535 | `test=wrap` (65,560 lines) and `test=wrapend` (65,527 lines) pass | `make bench-wrap` |
-| hand-off views | GDS, LEF abstract with the notch cut out and the chip's Metal5 tracks open, Liberty at three corners from the sign-off extraction of each, netlist, SPEF per corner, SDC, pixel-output pin order; the abstract, Liberty (worst 2.0 ps against 20 ps) and pin order checks pass, and each fails on its planted fault | `make views`, `make views-check`, `make views-check-fault` |
-| SIGNOFF PASS | **SIGNOFF FAIL** on the port registers' skew alone (30 passed; frozen, levels and record not applicable) | `signoff run --record` |
+| hand-off views | GDS, LEF abstract with the notch cut out and the chip's Metal5 tracks open, Liberty at three corners from the sign-off extraction of each, netlist, SPEF per corner, SDC, pixel-output pin order; the abstract, Liberty (worst 1.9 ps against 20 ps) and pin order checks pass, and each fails on its planted fault | `make views`, `make views-check`, `make views-check-fault` |
+| SIGNOFF PASS | **SIGNOFF PASS** (31 passed; frozen, levels, record not applicable) | `signoff run --record` |
 
 Open items (signoff/pending):
-- The port registers' clock skew at the slow corner: 0.631 ns for the reset synchroniser's two registers (`u_reset_pix.stage1_q` and `stage2_q`), on a leaf buffer at the block's south edge below the ungated tree's latest branch. The flow's port-register step looks only at the pixel ports; extended to `rst_pix_n` on a copy of the build, it found no tap within the fanout limit that brings them nearer, so the leaf needs a tap of its own.
-- The clock-layer rule is missed: 737 places (4,465.6 um) on 57 trunks on the final database. The route stage leaves 66 places (132.1 um), mostly one-track Metal3 jogs where a trunk runs on Metal4 beside a line-store bank's west edge and the Metal3 nets of the gap between two banks turn onto Metal4 in the same column. The ECO adds the rest, because its relays, splits and tap moves add branches to tree nets above the leaf level, and its incremental route takes them onto Metal2 and Metal3 (644 places after the drivers step, 737 after the repair step). The trunk sessions that route such trunks again on a copy of the block are left out of the ECO steps by default: on this layout the route stage's one session took 56 minutes and left 94 places of the 66 it found. The attempts so far (the global router's clock layers, the trunk pass before detailed routing, the trunk repair after each detailed route, a trunk pass in the ECO, the trunk stage after the ECO with its second session and its stop on a round without gain, the port-register step at global route, and discarding a session that loses) have not taken the count to 0.
-- The `clk_pix` skew over all registers, 0.893 ns at the slow corner in our clock report (0.413 ns at the fast corner), is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.25 ns at the fast corner). The late branches are traced in [runs/clock-balance.rst](runs/clock-balance.rst): nets of the ungated tree detour round the banks, and deep gated branches such as `peak_detect`'s have no delay buffer of their own. The ECO's relays and leaf moves widen it again on this layout (0.66 ns at d54b3b6). Timing and clock slew pass with it.
+- The clock-layer rule is missed: 717 places (4,348.6 um) on 56 trunks on the final database. The route stage leaves 66 places (132.1 um), mostly one-track Metal3 jogs where a trunk runs on Metal4 beside a line-store bank's west edge and the Metal3 nets of the gap between two banks turn onto Metal4 in the same column. The ECO adds the rest, because its relays, splits and tap moves add branches to tree nets above the leaf level, and its incremental route takes them onto Metal2 and Metal3 (717 places after the repair step; the paths rounds add none). The trunk sessions that route such trunks again on a copy of the block are left out of the ECO steps by default: on this layout the route stage's one session took 56 minutes and left 94 places of the 66 it found. The attempts so far (the global router's clock layers, the trunk pass before detailed routing, the trunk repair after each detailed route, a trunk pass in the ECO, the trunk stage after the ECO with its second session and its stop on a round without gain, the port-register step at global route, and discarding a session that loses) have not taken the count to 0.
+- The `clk_pix` skew over all registers, 0.765 ns at the slow corner in our clock report (0.369 ns at the fast corner), is over the 0.5 ns of the clock budget in doc/floorplan.rst (0.25 ns at the fast corner). The late branches are traced in [runs/clock-balance.rst](runs/clock-balance.rst): nets of the ungated tree detour round the banks, and deep gated branches such as `peak_detect`'s have no delay buffer of their own. The ECO's relays and leaf moves widen it again on this layout (0.66 ns at d54b3b6). Timing, clock slew and the port registers' skew pass with it.
 
 Listed weaknesses:
 - Three mutant survivors, an inverted peak-map clock, the window side's `stage2_first` without a reset, and the capture enable of bank 2 held on, are argued cycle by cycle in [runs/mutant-survivors.rst](runs/mutant-survivors.rst), without a formal proof.
 - The sign-off command's RTL comparison rests 36 of its 32,131 compare points on 20,000 random cycles.
-- `make bench-wrap` takes about 14 minutes and runs in `make signoff`, not in CI. The classifier's assertions and the regulariser's drain were mended by reasoning for strips that end in the first few lines after the wrap (heights 65,537 to 65,540); no bench run has such a height.
+- `make bench-wrap` takes 15 to 35 minutes and runs in `make signoff`, not in CI. The classifier's assertions and the regulariser's drain were mended by reasoning for strips that end in the first few lines after the wrap (heights 65,537 to 65,540); no bench run has such a height.
 - The acknowledge bound after `rst_reg_n` falls or `clk_reg` stops during a pixel reset's hand-over (interface, Resets) was counted from the bridge's synchroniser stages, not simulated.
-- The port-register step estimates a moved leaf without the load that it adds to its new tap net.
-- Hold passes with +0.005 ns at the fast corner.
-- `make integration-figures` gives a worst slack of the whole block of -0.033 ns setup at the slow corner and -0.014 ns hold at the fast one, where the sign-off command's slack check passes with +0.212 ns and +0.005 ns; the difference between the two sessions was not traced.
+- The port-register step's estimates are first-order: a moved leaf or register is estimated at 0.1 ns a millimetre of new wire, and the port registers below a tap at the same rate for the load that it adds. The ECO's port-register step counts 105 port registers of `clk_pix`; the sign-off command counts 112, and 8 of its registers at the ends of the scan chains are not among ours (they were within its limit on this run).
+- Hold passes with +0.014 ns at the fast corner.
+- The sign-off command's DRC and LVS treat the three SRAM types as black boxes, and its DRC does not check metal density, which is left to the chip's fill.
+- The stages up to the route stage keep the port-register step without the load term and without the ports beyond the pixel ports (flow/global_route_post.tcl), so that they stay those of the clean run at 7c028c3; a run from global route with the ECO's form of the step has not been made.
 - The trunk stage's rounds in one session gain nothing after the first, and a session can leave more places than it found; the cause was not traced.
-- Duplicates: the ECO's SRAM taps and the port-register step end in the same four lines that move a tap, the tap list of `flow/port_taps.tcl` has the shape of the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script. The clock balance's loop in `flow/global_route_post.tcl` and `flow/eco.tcl` is written twice. The corner loops of `make clock-report` and `make integration-figures` have the same shape.
+- Duplicates (`duplicates` on the tree): the port-register step's register moves (`port_taps_move_registers`) repeat the load term and the choice of a tap from its leaf moves, and their tap loop has the shape of the ECO's SRAM taps in `flow/eco.tcl`; the tap list of `flow/port_taps.tcl` has the shape of the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script. The corner loops of `make clock-report` and `make integration-figures` have the same shape. They were left as they are so that the flow files stay those of the sign-off run.
 
-Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the five changes since, each with its reason, the bench with its figures, coverage and mutants, the tall-strip runs, the constraints of both modes, the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, the ECO steps, setup, hold, slew and capacitance at every corner, the RTL comparison, padding and reserved tracks, the SRAM clock leads, the hand-off views and their checks, and CI (`make ci`, passed on a fresh clone of 3756378 with an empty HOME: 10 passed).
+Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the five changes since, each with its reason, the bench with its figures, coverage and mutants, the tall-strip runs, the constraints of both modes, the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, DRC and LVS, the ECO steps, setup, hold, slew and capacitance at every corner, the port registers' skew, the RTL comparison, padding and reserved tracks, the SRAM clock leads, the hand-off views and their checks, and CI (`make ci`, passed on fresh clones of c34d07c and CICOMMIT with an empty HOME: 10 passed).
 
 The trunk stage after the ECO (`TRUNK_STAGE=1`, `5_5` to `5_7`) and the trunk sessions after the ECO steps (`ECO_TRUNK_SESSIONS`) stay in the flow and out of the default build. The stage last ran in the clean run at d54b3b6, and the ECO steps' sessions in the run at d3afa80 (one session each).
 
@@ -71,7 +71,7 @@ Verilator, Icarus Verilog, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_
 |---|---|
 | `make ci` | the test command: model self-test, bench data check, signoff's function checks (lock, design, bench, coverage, mutants), the four-state check and its fault, the flow through placement, signoff's early check on the placed database, the floorplan and scan target check, and the scan shift simulation and its fault on the placed database |
 | `make bench` | signoff's bench on the RTL |
-| `make bench-wrap` | the testbench's tall-strip runs (`test=wrap`, 65,560 lines, and `test=wrapend`, 65,527 lines), about 14 minutes |
+| `make bench-wrap` | the testbench's tall-strip runs (`test=wrap`, 65,560 lines, and `test=wrapend`, 65,527 lines), 15 to 35 minutes |
 | `make model-check` | the reference model's self-test |
 | `make vectors` | regenerates the bench data in tests/cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `trunks`, `final` | the flow stages, each saving its database under build/flow/results (`eco` repairs the routed block with the sign-off extraction in two steps, and `final` adds its paths step in two rounds; `trunks` routes clock trunks that run on Metal2 or Metal3 again on Metal4 and Metal5 after the ECO, and runs only with `TRUNK_STAGE=1`) |
