@@ -221,7 +221,7 @@ The loop of ``make signoff`` on the final database and the sign-off command's ex
 
 ``make signoff`` exits with 1 because ``check-rules`` and ``check-rules-stages`` fail on the
 clock-layer rule; every other step passed. ``make ci`` passed on fresh clones of 26b2d22, c34d07c and
-CICOMMIT with an empty HOME (10 passed).
+c56a59b with an empty HOME (10 passed).
 
 How the ECO runs were made
 --------------------------

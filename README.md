@@ -57,7 +57,7 @@ Listed weaknesses:
 - The trunk stage's rounds in one session gain nothing after the first, and a session can leave more places than it found; the cause was not traced.
 - Duplicates (`duplicates` on the tree): the port-register step's register moves (`port_taps_move_registers`) repeat the load term and the choice of a tap from its leaf moves, and their tap loop has the shape of the ECO's SRAM taps in `flow/eco.tcl`; the tap list of `flow/port_taps.tcl` has the shape of the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script. The corner loops of `make clock-report` and `make integration-figures` have the same shape. They were left as they are so that the flow files stay those of the sign-off run.
 
-Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the five changes since, each with its reason, the bench with its figures, coverage and mutants, the tall-strip runs, the constraints of both modes, the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, DRC and LVS, the ECO steps, setup, hold, slew and capacitance at every corner, the port registers' skew, the RTL comparison, padding and reserved tracks, the SRAM clock leads, the hand-off views and their checks, and CI (`make ci`, passed on fresh clones of c34d07c and CICOMMIT with an empty HOME: 10 passed).
+Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the five changes since, each with its reason, the bench with its figures, coverage and mutants, the tall-strip runs, the constraints of both modes, the floorplan, grid, scan, clock tree, global and detailed routing, antennas, GDS, DRC and LVS, the ECO steps, setup, hold, slew and capacitance at every corner, the port registers' skew, the RTL comparison, padding and reserved tracks, the SRAM clock leads, the hand-off views and their checks, and CI (`make ci`, passed on fresh clones of c34d07c and c56a59b with an empty HOME: 10 passed).
 
 The trunk stage after the ECO (`TRUNK_STAGE=1`, `5_5` to `5_7`) and the trunk sessions after the ECO steps (`ECO_TRUNK_SESSIONS`) stay in the flow and out of the default build. The stage last ran in the clean run at d54b3b6, and the ECO steps' sessions in the run at d3afa80 (one session each).
 
