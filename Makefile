@@ -89,17 +89,30 @@ xcheck-fault:
 	vvp -n $(XCHECK)/fault.vvp | tee $(XCHECK)/fault.log
 	grep -q "^XCHECK FAIL" $(XCHECK)/fault.log
 
-# continuous integration: each step is run, counted, and the first failure does not hide the others
-CI_STEPS := model-check vectors-check function xcheck xcheck-fault place early check-floorplan scan-placed scan-placed-fault
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "=== $$step passed"; \
-		else failed=$$((failed+1)); echo "=== $$step FAILED"; fi; \
+# Steps of ci and signoff, each run whatever the others give, with its output in a log of its own.
+# A step that fails shows the end of its log. The *-fault steps plant a fault and pass when the
+# check fails on it, so their logs hold FAIL lines that are expected.
+define run_steps
+	@mkdir -p $(1); rm -f $(1)/*.log; passed=; failed=; \
+	for step in $(2); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(1)/$$step.log 2>&1; then \
+			passed="$$passed $$step"; echo "=== $$step passed ($$(($$(date +%s) - start)) s)"; \
+		else \
+			failed="$$failed $$step"; echo "=== $$step FAILED ($$(($$(date +%s) - start)) s), end of $(1)/$$step.log:"; \
+			tail -n 15 $(1)/$$step.log | sed 's/^/    /'; \
+		fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	grep -h "^SIGNOFF " $(1)/*.log | sed 's/^/=== /'; $(3) \
+	echo "$$(wc -w <<< "$$passed") passed, $$(wc -w <<< "$$failed") failed:$${failed:- none}"; \
+	test -z "$$failed"
+endef
+
+# continuous integration
+CI_STEPS := model-check vectors-check function xcheck xcheck-fault antenna-gds-fault place early check-floorplan \
+	scan-placed scan-placed-fault
+ci:
+	$(call run_steps,build/logs/ci,$(CI_STEPS))
 
 # scan shift simulation through every chain
 SCAN_DB ?= $(FLOW_RESULTS)/6_final.odb
@@ -193,6 +206,22 @@ rc-compare-fault:
 		> build/rc_compare/fault/report.txt 2>&1
 	grep -q "^FAIL: placement, signal, wire resistance" build/rc_compare/fault/report.txt
 
+# Antenna ratios in the GDS, with the SRAMs' own metal and gates, which check_antennas does not
+# see, and the same check failing on a planted gate. A gate may stand up to a ratio of 220.
+.PHONY: antenna-gds antenna-gds-fault
+antenna-gds:
+	$(PYTHON) scripts/antenna_gds.py $(FLOW_RESULTS)/6_final.gds --top potoroo_seg --work build/antenna/final \
+		--threads $(FLOW_THREADS)
+
+antenna-gds-fault:
+	mkdir -p build/antenna/fault
+	$(PYTHON) tests/cases/antenna_fault.py build/antenna/fault/fault.gds
+	! $(PYTHON) scripts/antenna_gds.py build/antenna/fault/fault.gds --top antenna_fault --work build/antenna/fault \
+		--threads 2 > build/antenna/fault/report.txt 2>&1
+	grep -q "^antenna_fault .* Metal2 *404.2  FAIL$$" build/antenna/fault/report.txt
+	grep -q "^gates over the cumulative limit of 200: 1, of which 1 over 220; other antenna rules: 0 items$$" \
+		build/antenna/fault/report.txt
+
 # utilisation over the L-shaped core of the final database
 .PHONY: utilisation
 utilisation:
@@ -203,13 +232,15 @@ include views.mk
 # everything from a clean checkout to GDS, then the sign-off command and our own scripts, each run whatever the others give
 # The views come first, because the sign-off command compares the rebuilt pin order with the committed one.
 # SIGNOFF_ARGS=--record makes the run write runs/signoff.csv, for a release run.
+# The misses listed in signoff/pending fail their own steps here too, so make exits 2 until they
+# are met.
 SIGNOFF_ARGS ?=
-.PHONY: signoff
+SIGNOFF_STEPS := views signoff-command bench-wrap scan-check check-rules check-rules-stages check-rules-fault xcheck \
+	xcheck-fault clock-report clock-report-fault utilisation views-check views-check-fault integration-figures \
+	integration-figures-fault antenna-gds antenna-gds-fault
+.PHONY: signoff signoff-command
 signoff: final
-	@failed=0; \
-	$(MAKE) --no-print-directory views || { failed=1; echo "=== views FAILED"; }; \
-	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || failed=1; \
-	for step in bench-wrap scan-check check-rules check-rules-stages check-rules-fault xcheck xcheck-fault clock-report clock-report-fault utilisation views-check views-check-fault integration-figures integration-figures-fault; do \
-		$(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
-	done; \
-	test $$failed -eq 0
+	$(call run_steps,build/logs/signoff,$(SIGNOFF_STEPS),echo "=== misses listed in signoff/pending: $$(cut -d' ' -f1 signoff/pending | xargs)";)
+
+signoff-command:
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS)

@@ -95,6 +95,6 @@ $(STAGE_RESULTS)/3_4_place_resized.odb: $(LAYER_PARASITICS_FILE)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(POTOROO_SDC)
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS)/padding.tcl $(FLOW_SCRIPTS)/clock_balance.tcl \
-    $(FLOW_SCRIPTS)/port_taps.tcl
+    $(FLOW_SCRIPTS)/port_taps.tcl $(FLOW_SCRIPTS)/sram_diodes.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(FLOW_SCRIPTS)/clock_layers.tcl $(FLOW_SCRIPTS)/padding.tcl $(FLOW_SCRIPTS)/route_padding.tcl $(FLOW_SCRIPTS)/wire_copy.tcl \
     $(POST_DETAIL_ROUTE_TCL) $(FLOW_SCRIPTS)/clock_trunk_repair.tcl $(PROJECT_ROOT)/scripts/manufacturing_rules.tcl

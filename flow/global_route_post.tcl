@@ -71,6 +71,8 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 utl::info FLW 923 "[llength $moved_nets] tree nets changed by the port-register step."
 
+source [file join [file dirname [info script]] sram_diodes.tcl]
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
