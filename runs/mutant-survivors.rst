@@ -146,7 +146,7 @@ Three patches in ``tests/cases`` plant faults that the new runs must catch.
      - ``test=framing,testmode``, a pixel that differs from the one four columns before
 
 We ran them through the command's faults check with a copy of the configuration that adds the entries below, and all three were caught.
-The project's configuration does not list them yet. Until it does, a patch can be applied with ``patch -p1`` to a copy of the project and ``make bench`` run there.
+The project's configuration now lists them as well, each with a name.
 
 .. code-block:: toml
 
@@ -161,6 +161,58 @@ The project's configuration does not list them yet. Until it does, a patch can b
    [[fault]]
    patch = "tests/cases/fault_line_bank_test_mode.patch"
    fails = "bench"
+
+Read data held between acknowledges
+-----------------------------------
+
+A one-line mutant of the register bridge, found outside the mutants check, passed every bench run.
+It changes ``if (complete)`` to ``if (!(complete))`` where the register side loads ``reg_rdata`` (``rtl/register_bridge.sv``, line 65).
+``reg_rdata`` is then reloaded in every ``clk_reg`` cycle except the one that completes a transfer.
+A read still shows the right word in its ``reg_ack`` cycle, because the pixel side registers the read data before its acknowledge crosses, and the bench looked at ``reg_rdata`` only there.
+Between acknowledges the value moves, though. It goes to 0 once a write is taken after a read, and after a register-domain reset it can take the value of the read data register, which has no reset.
+
+The interface (Register port) says that ``reg_rdata`` is valid in the ``reg_ack`` cycle and held until the next ``reg_ack``, and the specification (Clock domains and resets) says that ``rst_reg_n`` resets it.
+The bench now checks both at every ``clk_reg`` edge, in every run, once the first reset has acted.
+While ``rst_reg_n`` is low ``reg_rdata`` must read 0, and in any other cycle without ``reg_ack`` it must keep its value from the previous edge.
+The held value is cleared when ``rst_reg_n`` falls, so the cycles after a register reset must read 0 until the next acknowledge.
+``rst_pix_n`` plays no part in the check, since ``reg_rdata`` is in the register domain and an acknowledge from before a pixel reset may still end its transfer.
+
+The patch ``fault_register_rdata_hold.patch`` plants the mutant, and the configuration lists it as the fault ``register-rdata-hold``.
+On the mutant all twelve bench runs fail, since each of them reads a register.
+The faults check names the first run, and ``test=registers`` fails at its first read, of ``ID``, whose word appears before its ``reg_ack``:
+
+.. code-block:: text
+
+   pass register-rdata-hold: caught by bench:run/test=workload: BENCH FAIL at 759203.002 ns: reg_rdata changed from 00000000 to 00030010 without reg_ack
+   BENCH FAIL at 423.002 ns: reg_rdata changed from 00000000 to 5053010c without reg_ack
+
+On the unmodified RTL the bench passed with the check in place (``bench 16 of 16 items passed``).
+To see the reset side of the check act, a scratch build (not kept) took the reset of ``reg_rdata`` out of the bridge, and ``test=resets`` failed with ``reg_rdata is 00000049 during the register reset``.
+We ran the command with these changes on four cores, while the layout flow ran on the same machine.
+The checkout was at 54c2b9e for the first runs and at 7bb48d4, which changes no RTL, bench or sign-off configuration, for the later ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``signoff run signoff/potoroo_seg.toml -j 4 --only ...``)
+     - Result
+     - Wall time
+   * - ``lock,design,bench``
+     - 3 of 3 passed
+     - 31 s
+   * - ``faults``, twice
+     - 4 of 4 faults caught
+     - 2 min 1 s and 2 min 38 s
+   * - ``lock,design,bench,coverage,mutants``
+     - 5 of 5 passed, mutants 29 of 30 and 18 of 20
+     - 7 min 10 s
+   * - ``lock,design,bench,coverage,mutants,faults``
+     - 6 of 6 passed, the same mutant figures
+     - 7 min 33 s
+
+The command runs its checks side by side, so the faults check added about 23 s to the function run.
+That is within what the mutants check alone varied between the two runs (379 s and 429 s).
+The gatesim check and the four-state simulation were not run with the new check.
 
 Gate-level simulation
 ---------------------

@@ -117,7 +117,8 @@ reason = "scan flops replace the flops after synthesis and the chains are stitch
 committed = "doc/pixel_output_pins.txt"
 built = "build/views/pixel_output_pins.txt"
 
-# Mutants that survived until the bench got a test for them; each must fail the bench again
+# Mutants that passed the bench until it got a check for them, three drawn by the mutants check
+# and one found outside it. Each must fail the bench again.
 [[fault]]
 name = "score-bit"
 patch = "tests/cases/fault_score_bit.patch"
@@ -131,4 +132,9 @@ fails = "bench"
 [[fault]]
 name = "line-bank-test-mode"
 patch = "tests/cases/fault_line_bank_test_mode.patch"
+fails = "bench"
+
+[[fault]]
+name = "register-rdata-hold"
+patch = "tests/cases/fault_register_rdata_hold.patch"
 fails = "bench"

@@ -533,6 +533,25 @@ module potoroo_seg_tb;
     pixel_reset_edges = rst_pix_n ? 0 : pixel_reset_edges + 1;
   end
 
+  // reg_rdata holds from one reg_ack to the next
+  logic [31:0] rdata_held = '0;
+
+  // rst_reg_n clears reg_rdata as soon as it asserts, even between two clk_reg edges
+  always @(negedge rst_reg_n) begin
+    rdata_held = '0;
+  end
+
+  always @(posedge clk_reg) begin
+    if (checking) begin
+      if (!rst_reg_n && reg_rdata !== '0) begin
+        fail($sformatf("reg_rdata is %08h during the register reset", reg_rdata));
+      end else if (rst_reg_n && !reg_ack && reg_rdata !== rdata_held) begin
+        fail($sformatf("reg_rdata changed from %08h to %08h without reg_ack", rdata_held, reg_rdata));
+      end
+    end
+    rdata_held = rst_reg_n ? reg_rdata : '0;
+  end
+
   // reg_ack moves only on a clk_reg edge, or when rst_reg_n asserts
   logic ack_timing = 1'b0;
   int ack_rises = 0;
