@@ -1,6 +1,6 @@
 # Timing and electrical ECO on the routed block
 #
-# Environment: ECO_STEP (drivers, repair or paths), ECO_IN, ECO_OUT, ECO_SPEF_DIR, POTOROO_SDC, PLATFORM_DIR,
+# Environment: ECO_STEP (drivers, repair, paths or slew), ECO_IN, ECO_OUT, ECO_SPEF_DIR, POTOROO_SDC, PLATFORM_DIR,
 # FILL_CELLS.
 # The first routed block missed on a few long nets that detailed routing made longer than the
 # global route had estimated (slew, capacitance and setup), on hold at the fast corner, on two
@@ -363,6 +363,95 @@ if {!$buffered && !$hold_cells} {
     file copy -force $::env(ECO_IN) $::env(ECO_OUT)
     exit
 }
+}
+
+if {$::env(ECO_STEP) eq "slew"} {
+# Slew on the extraction
+# Detailed routing can take a net round a crowded channel, which no estimate shows: on the block
+# of ca3ce4e the write-data net into A_DIN[61] of banks 2 and 3 ran 1,600 um west and back, and its
+# sg13g2_buf_2 left 1.44 ns of slew at the SRAM pins against their limit of 0.595 ns. Each net with
+# a load over its slew limit at the slow corner gets an sg13g2_buf_8 at its driver that drives the
+# net, as for the weak drivers of the first step.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_nets [dict create]
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+        dict set slew_nets [get_full_name $net] [get_full_name $pin]
+    }
+}
+set buffered 0
+dict for {net_name driver} $slew_nets {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $driver]]]
+    lassign [$inst getLocation] x y
+    utl::info FLW 933 "$net_name over its slew limit: buffered after $driver."
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_slew_$buffered
+    incr buffered
+}
+
+# Register clock pins over the clock slew limit
+# The limit of 150 ps holds at the typical corner, which this session does not load. On the
+# extraction of ca3ce4e the worst pins read 164 ps there against 212 ps at the slow corner, so
+# 0.195 ns at the slow corner stands for the limit. Such a pin is the far end of a net with sinks
+# far apart, here a relay that clocks u_pixel_input.pix_in_ready and u_pixel_output.past_top
+# 1,200 um apart. The pin, with any antenna diode within 20 um of it, moves to an sg13g2_buf_16
+# beside the net's driver, so that each half of the net has a driver of its own.
+set split 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.195} {
+        continue
+    }
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+    set net [$iterm getNet]
+    lassign [clock_ends $net] driver sinks
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set moved [list $iterm]
+    foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            lassign [$other getAvgXY] ok x y
+            if {abs($x - $pin_x) + abs($y - $pin_y) < 20000} {
+                lappend moved $other
+            }
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "eco_clock_slew_$split"]
+    set half [odb::dbNet_create $block "eco_clock_slew_net_$split"]
+    $half setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $half
+    foreach load $moved {
+        $load connect $half
+    }
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 934 "[get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns: [llength $moved] loads of [$net getName] moved to eco_clock_slew_$split."
+    incr split
+}
+
+# Timing on the extraction, the changed nets estimated
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+foreach inst [$block getInsts] {
+    if {[dict exists $routed_master $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+            est::estimate_parasitic_net [sta::find_net [string map {\\ {}} [[$iterm getNet] getName]]]
+        }
+    }
+}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 -verbose
+utl::info FLW 935 "$buffered nets buffered for slew, $split clock pins split off."
 }
 
 if {$::env(ECO_STEP) eq "repair"} {

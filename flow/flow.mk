@@ -154,8 +154,7 @@ $(TRUNK_FINAL_RESULT): $(TRUNK_HOLD_RESULT) $(TRUNK_SCRIPTS)
 # Last ECO steps on the routed result (flow/eco.tcl, ECO_STEP=paths): a strong buffer after each
 # weak driver with over 0.6 ns of slew on a path that still misses setup on the sign-off
 # extraction, in two rounds (5_8 and 5_9), each on the extraction of the database before it, since
-# a round's buffers change the paths that the next extraction shows. The second round's result
-# replaces 5_route.odb.
+# a round's buffers change the paths that the next extraction shows.
 ROUTED_RESULT = $(if $(filter 1,$(TRUNK_STAGE)),$(TRUNK_FINAL_RESULT),$(ECO_RESULT))
 ECO_PATHS_RESULT = $(FLOW_RESULTS)/5_8_eco_paths.odb
 ECO_PATHS2_RESULT = $(FLOW_RESULTS)/5_9_eco_paths.odb
@@ -171,10 +170,22 @@ $(ECO_PATHS_RESULT): $(ROUTED_RESULT) $(ECO_SCRIPTS)
 
 $(ECO_PATHS2_RESULT): $(ECO_PATHS_RESULT) $(ECO_SCRIPTS)
 	$(call PATHS_STEP,$<,$@,eco-paths2)
+
+# Slew step (flow/eco.tcl, ECO_STEP=slew) on the extraction of the second round's result: a strong
+# buffer on each net over its slew limit, and a buffer of its own for each register clock pin over
+# the clock slew limit. Its result replaces 5_route.odb.
+ECO_SLEW_RESULT = $(FLOW_RESULTS)/5_10_eco_slew.odb
+$(ECO_SLEW_RESULT): $(ECO_PATHS2_RESULT) $(ECO_SCRIPTS)
+	mkdir -p $(FLOW_WORK)/logs-own
+	signoff run signoff/potoroo_seg.toml --only parasitics -D stage=5_9_eco_paths --out build/signoff/eco-slew
+	test -s build/signoff/eco-slew/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-slew/parasitics/slow_1p08V_125C.spef -nt $<
+	$(ECO_RUN) ECO_STEP=slew ECO_IN=$< ECO_OUT=$@.tmp ECO_SPEF_DIR=build/signoff/eco-slew/parasitics $(OPENROAD) flow/eco.tcl \
+		> $(FLOW_WORK)/logs-own/5_10_eco_slew.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_10_eco_slew.log; exit 1; }
+	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 final: $(if $(filter 1,$(TRUNK_STAGE)),trunks,eco)
-	$(MAKE) --no-print-directory $(ECO_PATHS2_RESULT)
+	$(MAKE) --no-print-directory $(ECO_SLEW_RESULT)
 	$(ORFS) finish
 
 check-floorplan: place
