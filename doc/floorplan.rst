@@ -441,7 +441,7 @@ Each target makes the stages before it.
      - clock gates split by region, gates more than 100 um from their registers moved to them, clock tree, SRAM taps, timing repair
      - ``4_cts.odb``
    * - ``grt``
-     - global routing at the adjustments of ``flow/global_route_pre.tcl``, repair, antenna repair, and one more electrical repair and setup repair on the final routes (``flow/global_route_post.tcl``)
+     - global routing at the adjustments of ``flow/global_route_pre.tcl``, repair, antenna repair, and one more electrical repair and setup repair on the final routes (``flow/global_route_post.tcl``), then an ``sg13g2_antennanp`` beside every SRAM input that logic drives (``flow/sram_diodes.tcl``)
      - ``5_1_grt.odb``
    * - ``route``
      - padding, the tree builder's rule of double spacing taken off, and the trunk pass (``flow/detail_route_pre.tcl``), detailed routing, antenna repair, the padding step and the trunk repair (``flow/detail_route_post.tcl``), fill cells, and from b2c64a5 the trunk stage on the filled database
@@ -453,8 +453,8 @@ Each target makes the stages before it.
      - ``flow/trunk_stage.tcl`` on the ECO's database: rounds of the trunks that the rule script counts routed on Metal4 and Metal5 in a copy, copied in with their guides, and the block routed again around them, each round ending with a check that every net still reaches all its terminals; then the ECO's repair step on the sign-off extraction of that database, ending with the trunk stage, and the trunk stage again
      - ``5_5_trunks.odb``, ``5_6_trunks_hold.odb``, ``5_7_trunks.odb``, which replaces ``5_route.odb``
    * - ``final``
-     - fill, extraction and reports
-     - ``6_final.odb``, ``6_final.gds``
+     - the ECO's paths step in two rounds and its slew step on the sign-off extraction (``flow/eco.tcl``), then fill, extraction and reports
+     - ``5_8_eco_paths.odb``, ``5_9_eco_paths.odb``, ``5_10_eco_slew.odb``, which replaces ``5_route.odb``, then ``6_final.odb``, ``6_final.gds``
    * - ``check-floorplan``
      - ``scripts/check_floorplan.tcl`` on ``3_place.odb``
      -

@@ -456,3 +456,23 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 0
      - 55.6%
      - eco-runs-26b2d22-b655adb.rst
+   * - clean run at ca3ce4e from an empty build (SRAM input diodes at global route, the reg_rdata bench check); SIGNOFF FAIL (electrical: slew at A_DIN[61] of banks 2 and 3; clocks: slew at one register clock pin at the typical corner), GDS antenna check passed, clock-layer rule missed (529)
+     - ca3ce4e (synthesis to the tree at 54c2b9e, see its record)
+     - sign-off
+     - +0.130
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - not run
+     - sram-diodes-and-slew-step.rst
+   * - sign-off run at d41a822 on a copy of the build above (the ECO's slew step); SIGNOFF PASS, GDS antenna check passed, clock-layer rule missed (529), bank 3's SRAM clock lead missed (0.451 ns)
+     - d41a822
+     - sign-off
+     - +0.052
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 55.7%
+     - sram-diodes-and-slew-step.rst
