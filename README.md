@@ -17,7 +17,7 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The current design is the RTL at 5a287c9 with the flow at d41a822. Its sign-off run (record [runs/sram-diodes-and-slew-step.rst](runs/sram-diodes-and-slew-step.rst)) is the clean run at ca3ce4e from an empty build up to the ECO's paths rounds, continued at d41a822 on a copy of that build with the ECO's new slew step, the final stage, `make views`, the sign-off command (`SIGNOFF_ARGS=--record`) and our own steps: **SIGNOFF PASS** from the sign-off command (31 checks passed; frozen, levels and record not applicable). The GDS antenna check passes. Our own rule script and clock report fail on three listed misses (below). The figures below, [runs/signoff.csv](runs/signoff.csv), doc/integration.rst and the layout picture come from that run.
+The current design is the RTL at 5a287c9 with the flow at d41a822. Its sign-off run (record [runs/sram-diodes-and-slew-step.rst](runs/sram-diodes-and-slew-step.rst)) is the clean run at ca3ce4e from an empty build up to the ECO's paths rounds, continued at d41a822 on a copy of that build with the ECO's new slew step, the final stage, `make views`, the sign-off command (`SIGNOFF_ARGS=--record`) and our own steps: **SIGNOFF PASS** from the sign-off command (31 checks passed; frozen, levels and record not applicable). The GDS antenna check passes. Two of the three listed misses below fail our own steps (the rule script on the clock-layer rule, the clock report on one SRAM's clock lead); the third, the `clk_pix` skew, is a figure of our clock report that no step judges. The figures below, [runs/signoff.csv](runs/signoff.csv), doc/integration.rst and the layout picture come from that run.
 
 Release 1.0 (tag `v1.0`) is the release run at f68c562 ([runs/release-1.0.rst](runs/release-1.0.rst)), on the RTL before 5a287c9.
 
@@ -65,7 +65,7 @@ Listed weaknesses:
 - The trunk stage's rounds in one session gain nothing after the first, and a session can leave more places than it found; the cause was not traced.
 - Duplicates (`duplicates` on the tree): the port-register step's register moves (`port_taps_move_registers`) repeat the load term and the choice of a tap from its leaf moves, and their tap loop has the shape of the ECO's SRAM taps in `flow/eco.tcl`; the tap list of `flow/port_taps.tcl` has the shape of the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script. The corner loops of `make clock-report` and `make integration-figures` have the same shape, and the slew step's estimate of its changed nets in `flow/eco.tcl` repeats the paths step's loop. They were left as they are so that the flow files stay those of the sign-off run.
 
-Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the five changes since, each with its reason, the bench with its figures, coverage and mutants, the planted faults, the tall-strip runs, the constraints of both modes, the floorplan, grid, scan, clock tree, global and detailed routing, antennas (the sign-off command's check and the GDS check), GDS, DRC and LVS, the ECO steps, setup, hold, slew and capacitance at every corner, the port registers' skew, the RTL comparison, padding and reserved tracks, the hand-off views and their checks, and CI (`make ci`, passed on a fresh clone of ca3ce4e with an empty HOME: 11 passed).
+Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the five changes since, each with its reason, the bench with its figures, coverage and mutants, the planted faults, the tall-strip runs, the constraints of both modes, the floorplan, grid, scan, clock tree, global and detailed routing, antennas (the sign-off command's check and the GDS check), GDS, DRC and LVS, the ECO steps, setup, hold, slew and capacitance at every corner, the port registers' skew, the RTL comparison, padding and reserved tracks, the hand-off views and their checks, and CI (`make ci`, passed on fresh clones of ca3ce4e and c3ee6a5 with an empty HOME: 11 passed, 14 minutes).
 
 The trunk stage after the ECO (`TRUNK_STAGE=1`, `5_5` to `5_7`) and the trunk sessions after the ECO steps (`ECO_TRUNK_SESSIONS`) stay in the flow and out of the default build. The stage last ran in the clean run at d54b3b6, and the ECO steps' sessions in the run at d3afa80 (one session each).
 
