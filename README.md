@@ -17,7 +17,7 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The current design is the RTL at 5a287c9 with the flow at d41a822. Its sign-off run (record [runs/sram-diodes-and-slew-step.rst](runs/sram-diodes-and-slew-step.rst)) is the clean run at ca3ce4e from an empty build up to the ECO's paths rounds, continued at d41a822 on a copy of that build with the ECO's new slew step, the final stage, `make views`, the sign-off command (`SIGNOFF_ARGS=--record`) and our own steps: **SIGNOFF PASS** from the sign-off command (31 checks passed; frozen, levels and record not applicable). The GDS antenna check passes. Two of the three listed misses below fail our own steps (the rule script on the clock-layer rule, the clock report on one SRAM's clock lead); the third, the `clk_pix` skew, is a figure of our clock report that no step judges. The figures below, [runs/signoff.csv](runs/signoff.csv), doc/integration.rst and the layout picture come from that run.
+The design is not signed off, because `make signoff` fails on the misses listed below. The current design is the RTL at 5a287c9 with the flow at d41a822. Its sign-off run (record [runs/sram-diodes-and-slew-step.rst](runs/sram-diodes-and-slew-step.rst)) is the clean run at ca3ce4e from an empty build up to the ECO's paths rounds, continued at d41a822 on a copy of that build with the ECO's new slew step, the final stage, `make views`, the sign-off command (`SIGNOFF_ARGS=--record`) and our own steps: **SIGNOFF PASS** from the sign-off command (31 checks passed; frozen, levels and record not applicable). The GDS antenna check passes. Two of the three listed misses below fail our own steps (the rule script on the clock-layer rule, the clock report on one SRAM's clock lead); the third, the `clk_pix` skew, is a figure of our clock report that no step judges. The figures below, [runs/signoff.csv](runs/signoff.csv), doc/integration.rst and the layout picture come from that run.
 
 Release 1.0 (tag `v1.0`) is the release run at f68c562 ([runs/release-1.0.rst](runs/release-1.0.rst)), on the RTL before 5a287c9.
 
