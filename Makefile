@@ -166,6 +166,10 @@ clock-report-fault:
 	! CLOCK_DB=$(FLOW_RESULTS)/3_place.odb CLOCK_SPEF= CLOCK_CORNER=slow \
 		openroad -no_splash -threads 4 -exit scripts/clock_report.tcl > build/clock/fault.log 2>&1
 	grep -q "^CLOCK FAIL" build/clock/fault.log
+	! CLOCK_DB=$(FLOW_RESULTS)/3_place.odb CLOCK_SPEF= CLOCK_CORNER=fast \
+		openroad -no_splash -threads 4 -exit scripts/clock_report.tcl > build/clock/fault-fast.log 2>&1
+	grep -q "^FAIL: .*outside 0.27 to 0.4 ns" build/clock/fault-fast.log
+	grep -q "^CLOCK FAIL" build/clock/fault-fast.log
 
 # pixel port figures of the integration notes at every corner, from the sign-off command's extraction
 PORT_DB ?= $(FLOW_RESULTS)/6_final.odb

@@ -302,9 +302,16 @@ placement, because the taps are chosen on estimates (``make clock-report``).
 Routing moved the leads by -0.12 to +0.17 ns from their estimates in the clean run at 6530846, and the
 label map's came out at 0.909 ns.
 The ECO's repair step therefore reads the leads again on the sign-off extraction, and moves the tap of
-an SRAM outside 0.65 to 0.85 ns to the net of the tree that brings it nearest to 0.75 ns.
-The repair step runs twice, after the ECO's first step and after the trunk stage, so the second run
-measures the first run's choice.
+an SRAM outside 0.65 to 0.85 ns at the slow corner, or outside 0.27 to 0.4 ns at the fast corner, to
+the net of the tree that brings it nearest to 0.75 ns at the slow corner.
+It judges a candidate net at its point nearest the SRAM's clock buffer, the driver or a sink, with the
+arrival and slew that the extraction gives there, and leaves out a net whose slew there is over
+0.195 ns.
+A tap chosen so is still an estimate, so the ECO ends with the leads step, in the default build and
+with the trunk stage: each round extracts the ECO's result with the sign-off command, measures every
+SRAM clock lead on it, and moves the taps of those outside the window; it stops at a round that finds
+every lead inside or has nothing to move, and after three rounds that moved taps it only measures.
+``make clock-report`` judges the leads on the final database at the slow and fast corners.
 On the routed block the relays of the ECO touch-up raised the skew to 0.97 ns, over the 0.5 ns of the
 budget, and the repair absorbed it.
 From 7af5838 a relay is fed from its driver's input net, so that it adds no buffer level.
@@ -453,8 +460,8 @@ Each target makes the stages before it.
      - ``flow/trunk_stage.tcl`` on the ECO's database: rounds of the trunks that the rule script counts routed on Metal4 and Metal5 in a copy, copied in with their guides, and the block routed again around them, each round ending with a check that every net still reaches all its terminals; then the ECO's repair step on the sign-off extraction of that database, ending with the trunk stage, and the trunk stage again
      - ``5_5_trunks.odb``, ``5_6_trunks_hold.odb``, ``5_7_trunks.odb``, which replaces ``5_route.odb``
    * - ``final``
-     - the ECO's paths step in two rounds and its slew step on the sign-off extraction (``flow/eco.tcl``), then fill, extraction and reports
-     - ``5_8_eco_paths.odb``, ``5_9_eco_paths.odb``, ``5_10_eco_slew.odb``, which replaces ``5_route.odb``, then ``6_final.odb``, ``6_final.gds``
+     - the ECO's paths step in two rounds, its slew step and its leads step in rounds, each on the sign-off extraction (``flow/eco.tcl``), then fill, extraction and reports
+     - ``5_8_eco_paths.odb``, ``5_9_eco_paths.odb``, ``5_10_eco_slew.odb``, ``5_11_eco_leads_N.odb`` and ``5_11_eco_leads.odb``, which replaces ``5_route.odb``, then ``6_final.odb``, ``6_final.gds``
    * - ``check-floorplan``
      - ``scripts/check_floorplan.tcl`` on ``3_place.odb``
      -
@@ -488,7 +495,8 @@ In the ECO a tap is also judged by the port registers already below it, which th
 The ECO times the cells with the flow platform's Liberty, which the flow and the sign-off command read, and not the kit's later revision of it (from 26b2d22).
 Before its repairs it gives every net its placement estimate, reads the extraction over it and estimates the changed tap nets again, so that the nets that the resizer changes are timed with estimated wire rather than none (from 036313b).
 Its last step, in two rounds (``5_8_eco_paths`` and ``5_9_eco_paths``), each on the sign-off extraction of the database before it, puts an ``sg13g2_buf_8`` after each driver of strength 1 or 2 with over 0.6 ns of slew on a path that still misses setup; a round with nothing to mend passes its input on.
-Each step ends with a trunk step on its own output (``ECO_TRUNK_SESSIONS``), since its detailed route routes trunks again in the whole range where the new cells go in; by default the step runs no session and passes the output on, because one session costs about an hour on this layout.
+The slew step (``5_10_eco_slew``) then puts a strong buffer on each net over its slew limit and a buffer of its own on each register clock pin over the clock slew limit, and the leads step (``5_11_eco_leads``, see Clocking) measures the SRAM clock leads on the extraction of the result and moves the taps that lie outside their window, in rounds.
+The first two steps end with a trunk step on their own output (``ECO_TRUNK_SESSIONS``), since their detailed routes route trunks again in the whole range where the new cells go in; by default the trunk step runs no session and passes the output on, because one session costs about an hour on this layout.
 From b2c64a5 the route stage ends with the trunk stage as well: its trunk repair in the flow's session left 4 places in the clean run at aaaaa02.
 The trunk repair that the steps ran before in the same session followed the incremental route's guides, and on a copy of the ECO input of 6530846 it left 52 of 53 clock-layer places.
 

@@ -1,6 +1,6 @@
 # Timing and electrical ECO on the routed block
 #
-# Environment: ECO_STEP (drivers, repair, paths or slew), ECO_IN, ECO_OUT, ECO_SPEF_DIR, POTOROO_SDC, PLATFORM_DIR,
+# Environment: ECO_STEP (drivers, repair, paths, slew or leads), ECO_IN, ECO_OUT, ECO_SPEF_DIR, ECO_LEADS_MOVE (leads: 0 measures only), POTOROO_SDC, PLATFORM_DIR,
 # FILL_CELLS.
 # The first routed block missed on a few long nets that detailed routing made longer than the
 # global route had estimated (slew, capacitance and setup), on hold at the fast corner, on two
@@ -42,9 +42,201 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+set block [ord::get_db_block]
+# clock_ends and the port-register step (flow/port_taps.tcl)
+source [file join [file dirname [info script]] port_taps.tcl]
+
+# SRAM clock leads
+# The floorplan document's clock budget gives each SRAM clock pin a lead of 0.6 to 0.9 ns ahead of
+# the mean arrival of clk_pix at its registers at the slow corner, and 0.27 to 0.4 ns at the fast
+# corner. The repair step and the leads step move the tap of an SRAM whose lead lies outside 0.65
+# to 0.85 ns at the slow corner, or outside the budget at the fast corner.
+proc sram_register_means {srams} {
+    set times [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies $srams] clk_pix] {
+        dict for {corner time} $corners {
+            dict lappend times $corner [sta::time_sta_ui $time]
+        }
+    }
+    set means [dict create]
+    dict for {corner values} $times {
+        dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+
+# The leads of the SRAM clock pins that an SRAM's clock buffer drives, as {pin slow fast}
+proc sram_buffer_leads {inst means} {
+    set leads {}
+    lassign [clock_ends [[$inst findITerm X] getNet]] driver sinks
+    foreach sink $sinks {
+        set name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+        set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+        set lead [list $name]
+        foreach corner {slow fast} {
+            lappend lead [expr {[dict get $means $corner] - [sta::time_sta_ui [dict get $arrivals clk_pix $corner]]}]
+        }
+        lappend leads $lead
+    }
+    return $leads
+}
+
+proc sram_leads_inside {leads} {
+    foreach lead $leads {
+        lassign $lead name slow fast
+        if {$slow < 0.65 || $slow > 0.85 || $fast < 0.27 || $fast > 0.4} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc sram_leads_text {leads} {
+    set parts {}
+    foreach lead $leads {
+        lassign $lead name slow fast
+        lappend parts [format "%s %.3f ns slow, %.3f ns fast" [lindex [split $name /] end] $slow $fast]
+    }
+    join $parts "; "
+}
+
+# Moves the input of each SRAM clock buffer whose leads lie outside the window to the net of
+# clk_pix's buffered tree that brings it nearest to 0.75 ns at the slow corner, and returns the
+# names of the nets that changed. A candidate net is judged at its point nearest the buffer, its
+# driver or one of its sinks, with the arrival and slew that the extraction gives there: the
+# estimate is that arrival, plus 0.1 ns a millimetre from that point to the buffer, plus the
+# buffer's own delay as it is now. A net whose slew at that point is over 0.195 ns is left out,
+# since a slow edge lengthens the buffer's delay beyond the estimate (0.195 ns at the slow corner
+# stands for the clock slew limit of 150 ps at the typical corner, as in the slew step). On the
+# clean run at ca3ce4e, the estimate from the candidate's driver alone chose a net whose nearest
+# sink lay 35 um from the buffer at a slew of 0.37 ns: it said 0.743 ns, and the extraction of the
+# result gave 0.453 ns (0.2 ns more wire and 0.125 ns more buffer delay). A tap further off than the
+# present one pays 0.2 ns a millimetre more in the choice, and a tap keeps its fanout within the
+# limit of 8.
+proc sram_taps_move {block srams} {
+    set means [sram_register_means $srams]
+    set register_mean [dict get $means slow]
+    set target [expr {$register_mean - 0.75}]
+    set taps [port_taps_list $block]
+    set changed {}
+    set retapped 0
+    foreach inst [$block getInsts] {
+        if {![string match *_clock_buffer [$inst getName]]} {
+            continue
+        }
+        set leads [sram_buffer_leads $inst $means]
+        set input [$inst findITerm A]
+        set current [$input getNet]
+        utl::info FLW 871 [format "%s: %s ahead of the registers (mean %.3f ns at the slow corner), tapped at %s." \
+            [$inst getName] [sram_leads_text $leads] $register_mean [$current getName]]
+        if {[sram_leads_inside $leads]} {
+            continue
+        }
+        set pin_arrival [port_taps_arrival "[$inst getName]/X"]
+        set cell_delay [expr {$pin_arrival - [port_taps_arrival "[$inst getName]/A"]}]
+        lassign [clock_ends $current] driver sinks
+        lassign [$input getAvgXY] ok buffer_x buffer_y
+        lassign [$driver getAvgXY] ok x y
+        set current_distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
+        set choice ""
+        foreach tap $taps {
+            lassign $tap net arrival
+            lassign [clock_ends $net] tap_driver tap_sinks
+            if {$net eq $current || [llength $tap_sinks] >= 8} {
+                continue
+            }
+            lassign [$tap_driver getAvgXY] ok x y
+            set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
+            set point_arrival $arrival
+            set point_distance $distance
+            set point_slew [get_property [get_pins "[[$tap_driver getInst] getName]/X"] slew_max]
+            foreach sink $tap_sinks {
+                lassign [$sink getAvgXY] ok x y
+                set sink_distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
+                set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+                set sink_arrival [port_taps_arrival $sink_name]
+                if {$sink_distance >= $point_distance || $sink_arrival eq ""} {
+                    continue
+                }
+                set point_arrival $sink_arrival
+                set point_distance $sink_distance
+                set point_slew [get_property [get_pins $sink_name] slew_max]
+            }
+            if {$point_slew > 0.195} {
+                continue
+            }
+            set estimate [expr {$point_arrival + 0.0001 * $point_distance + $cell_delay}]
+            set miss [expr {abs($estimate - $target) + 0.0002 * max(0.0, $distance - $current_distance)}]
+            if {$choice eq "" || $miss < $choice_miss} {
+                set choice $net
+                set choice_miss $miss
+                set choice_estimate $estimate
+            }
+        }
+        if {$choice eq "" || abs($choice_estimate - $target) >= abs($pin_arrival - $target)} {
+            utl::warn FLW 872 "[$inst getName]: no tap brings it nearer to 0.75 ns."
+            continue
+        }
+        lappend changed [$current getName] [$choice getName]
+        $input disconnect
+        $input connect $choice
+        utl::info FLW 873 [format "%s: tap moved from %s to %s, %.3f ns ahead estimated at the slow corner." \
+            [$inst getName] [$current getName] [$choice getName] [expr {$register_mean - $choice_estimate}]]
+        incr retapped
+    }
+    utl::info FLW 874 "$retapped SRAM clock taps moved."
+    return $changed
+}
+
+# Placement estimates under the extraction
+# The resizer estimates the nets that it changes only when it has a source of estimates; with the
+# extraction alone, a net that it split kept its old wire on the new stub and had none on the part
+# that the new buffer drives. On the final database of the clean run at 64743d2, a buffer put on
+# net15891 (seven loads over 1.5 mm) left that net with 0.000 pF of wire, and with placement
+# estimates under the extraction it got 0.289 pF (0.222 pF extracted before). That run's repair
+# steps had built fanout trees of sg13g2_buf_1 on pixel_input's advance net, ended at +0.10 ns on
+# their own timing and gave -3.32 ns and -2.28 ns on the next extractions. So every net gets its
+# placement estimate, the extraction replaces it, and the clock nets whose connections changed
+# get their estimate back, since their extracted wire belongs to the old connections. The estimate
+# comes after those changes, because the estimator refuses to start the resizer while nets
+# changed under it wait for an estimate (EST-0104).
+proc estimates_under_extraction {changed_clock_nets} {
+    estimate_parasitics -placement
+    read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+    dict for {net_name one} $changed_clock_nets {
+        est::estimate_parasitic_net [sta::find_net [string map {\\ {}} $net_name]]
+    }
+    utl::info FLW 919 "Placement estimates under the extraction; [dict size $changed_clock_nets] clock nets of the taps estimated again."
+}
+
+# Leads step: the SRAM clock leads on the extraction of the ECO's result. With every lead inside
+# its window the step ends here and writes no database.
+if {$::env(ECO_STEP) eq "leads"} {
+    set means [sram_register_means $srams]
+    set outside 0
+    foreach inst [$block getInsts] {
+        if {[string match *_clock_buffer [$inst getName]]} {
+            set leads [sram_buffer_leads $inst $means]
+            utl::info FLW 940 "[$inst getName]: [sram_leads_text $leads] ahead of the registers."
+            if {![sram_leads_inside $leads]} {
+                incr outside
+            }
+        }
+    }
+    if {$outside == 0} {
+        utl::info FLW 941 "Every SRAM clock lead lies within 0.65 to 0.85 ns at the slow corner and 0.27 to 0.4 ns at the fast corner."
+        exit 0
+    }
+    utl::info FLW 943 "$outside SRAM clock buffers have a lead outside the window."
+    if {!$::env(ECO_LEADS_MOVE)} {
+        utl::warn FLW 944 "The rounds that move taps have run out; $outside SRAM clock buffers stay outside the window."
+        exit 0
+    }
+}
+
 remove_fillers
 global_route -start_incremental
-set block [ord::get_db_block]
 
 # Cells as routed, so that only new and resized cells move in legalisation
 set routed_master [dict create]
@@ -62,9 +254,6 @@ proc sink_centre {iterms} {
     }
     list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
 }
-
-# clock_ends and the port-register step (flow/port_taps.tcl)
-source [file join [file dirname [info script]] port_taps.tcl]
 
 if {$::env(ECO_STEP) eq "drivers"} {
 # Delay buffers above late branches of clk_pix's tree (flow/clock_balance.tcl), chosen on the
@@ -455,74 +644,15 @@ utl::info FLW 935 "$buffered nets buffered for slew, $split clock pins split off
 }
 
 if {$::env(ECO_STEP) eq "repair"} {
-# SRAM clock taps on the routed block
-# flow/clock_post.tcl taps every SRAM clock pin about 0.75 ns ahead of the registers' mean arrival
-# at the slow corner, on placement estimates. On the routed block the leads came out 0.12 ns below
-# to 0.17 ns above their estimates (0.909 ns at the label map in the clean run at 6530846, over
-# the plan's 0.6 to 0.9 ns), and the ECO's relays move the registers' mean as well. Here, on the
-# sign-off command's extraction after the relays, an SRAM whose lead lies outside 0.65 to 0.85 ns
-# moves its clock buffer's input to the net of the tree that brings it nearest to 0.75 ns: the
-# delay from tap to pin is taken as it is now, plus 0.1 ns a millimetre for a longer input wire,
-# a tap further off than the present one pays 0.2 ns a millimetre more in the choice, and a tap
-# keeps its fanout within the limit of 8. The repair below then times the paths with
-# the new tap, and the next step's extraction measures it again (the repair step runs twice).
-set register_times {}
-dict for {pin corners} [dict get [::clock_arrival::latencies $srams] clk_pix] {
-    lappend register_times [sta::time_sta_ui [dict get $corners slow]]
-}
-set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-set taps [port_taps_list $block]
+# SRAM clock taps on the routed block (sram_taps_move, above), on the sign-off extraction after
+# the relays. A tap that this step moves is chosen on estimates; the leads step, the last step of
+# the ECO in the default build and with the trunk stage, measures every lead again on the
+# extraction of the ECO's result and moves what lies outside.
+set register_mean [dict get [sram_register_means $srams] slow]
 set changed_clock_nets [dict create]
-set retapped 0
-foreach inst [$block getInsts] {
-    if {![string match *_clock_buffer [$inst getName]]} {
-        continue
-    }
-    set pin_arrival [port_taps_arrival "[$inst getName]/X"]
-    set lead [expr {$register_mean - $pin_arrival}]
-    set input [$inst findITerm A]
-    set current [$input getNet]
-    lassign [clock_ends $current] driver sinks
-    set current_arrival [port_taps_arrival "[[$driver getInst] getName]/X"]
-    lassign [$inst getLocation] buffer_x buffer_y
-    lassign [[$driver getInst] getLocation] x y
-    set current_distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
-    utl::info FLW 871 [format "%s: %.3f ns ahead of the registers (mean %.3f ns), tapped at %s." \
-        [$inst getName] $lead $register_mean [$current getName]]
-    if {$lead >= 0.65 && $lead <= 0.85} {
-        continue
-    }
-    set delay [expr {$pin_arrival - $current_arrival}]
-    set target [expr {$register_mean - 0.75}]
-    set choice ""
-    foreach tap $taps {
-        lassign $tap net arrival x y
-        lassign [clock_ends $net] tap_driver tap_sinks
-        if {$net eq $current || [llength $tap_sinks] >= 8} {
-            continue
-        }
-        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
-        set estimate [expr {$arrival + $delay + 0.0001 * max(0.0, $distance - $current_distance)}]
-        set miss [expr {abs($estimate - $target) + 0.0002 * max(0.0, $distance - $current_distance)}]
-        if {$choice eq "" || $miss < $choice_miss} {
-            set choice $net
-            set choice_miss $miss
-            set choice_estimate $estimate
-        }
-    }
-    if {$choice eq "" || abs($choice_estimate - $target) >= abs($pin_arrival - $target)} {
-        utl::warn FLW 872 "[$inst getName]: no tap brings it nearer to 0.75 ns."
-        continue
-    }
-    dict set changed_clock_nets [$current getName] 1
-    dict set changed_clock_nets [$choice getName] 1
-    $input disconnect
-    $input connect $choice
-    utl::info FLW 873 [format "%s: tap moved from %s to %s, %.3f ns ahead estimated." \
-        [$inst getName] [$current getName] [$choice getName] [expr {$register_mean - $choice_estimate}]]
-    incr retapped
+foreach net_name [sram_taps_move $block $srams] {
+    dict set changed_clock_nets $net_name 1
 }
-utl::info FLW 874 "$retapped SRAM clock taps moved."
 
 # Leaf buffers of port registers (flow/port_taps.tcl), on the sign-off extraction: what the step
 # at global route left over 0.3 ns from the mean, after the detailed route and the taps above. Here
@@ -535,25 +665,8 @@ foreach net_name [port_taps_move $block $register_mean $clk_pix_ports 1 1] {
     dict set changed_clock_nets $net_name 1
 }
 
-# Placement estimates under the extraction
-# The resizer estimates the nets that it changes only when it has a source of estimates; with the
-# extraction alone, a net that it split kept its old wire on the new stub and had none on the part
-# that the new buffer drives. On the final database of the clean run at 64743d2, a buffer put on
-# net15891 (seven loads over 1.5 mm) left that net with 0.000 pF of wire, and with placement
-# estimates under the extraction it got 0.289 pF (0.222 pF extracted before). That run's repair
-# steps had built fanout trees of sg13g2_buf_1 on pixel_input's advance net, ended at +0.10 ns on
-# their own timing and gave -3.32 ns and -2.28 ns on the next extractions. So every net gets its
-# placement estimate, the extraction replaces it, and the clock nets that the taps above changed
-# get their estimate back, since their extracted wire belongs to the old connections. The estimate
-# comes after those changes, because the estimator refuses to start the resizer while nets
-# changed under it wait for an estimate (EST-0104).
-estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-dict for {net_name one} $changed_clock_nets {
-    est::estimate_parasitic_net [sta::find_net [string map {\\ {}} $net_name]]
-}
-utl::info FLW 919 "Placement estimates under the extraction; [dict size $changed_clock_nets] clock nets of the taps estimated again."
+# Placement estimates under the extraction (estimates_under_extraction, above)
+estimates_under_extraction $changed_clock_nets
 
 # Slew, capacitance and fanout of signal nets, then setup and hold
 # Slew and capacitance keep a tenth of their limits and setup 0.1 ns, because the routes of the
@@ -563,6 +676,25 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 # Hold buffers keep 0.1 ns of setup slack on the paths they share, so that no delay cell lands
 # on a net of a setup-critical path
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 -verbose
+}
+
+if {$::env(ECO_STEP) eq "leads"} {
+# Leads step, for the SRAMs that the measurement above found outside the window: the taps move
+# (sram_taps_move), and setup and hold are repaired with the slew step's margins on the paths that
+# the new taps changed. Without a tap that brings an SRAM nearer, the step writes no database. The
+# flow (flow/flow.mk) extracts the result and runs the step again, until every lead lies inside or
+# the rounds run out.
+set changed_clock_nets [dict create]
+foreach net_name [sram_taps_move $block $srams] {
+    dict set changed_clock_nets $net_name 1
+}
+if {![dict size $changed_clock_nets]} {
+    utl::info FLW 942 "No tap brings an SRAM outside the window nearer; no database written."
+    exit 0
+}
+estimates_under_extraction $changed_clock_nets
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 -verbose
 }
 

@@ -173,7 +173,7 @@ $(ECO_PATHS2_RESULT): $(ECO_PATHS_RESULT) $(ECO_SCRIPTS)
 
 # Slew step (flow/eco.tcl, ECO_STEP=slew) on the extraction of the second round's result: a strong
 # buffer on each net over its slew limit, and a buffer of its own for each register clock pin over
-# the clock slew limit. Its result replaces 5_route.odb.
+# the clock slew limit.
 ECO_SLEW_RESULT = $(FLOW_RESULTS)/5_10_eco_slew.odb
 $(ECO_SLEW_RESULT): $(ECO_PATHS2_RESULT) $(ECO_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/logs-own
@@ -182,10 +182,35 @@ $(ECO_SLEW_RESULT): $(ECO_PATHS2_RESULT) $(ECO_SCRIPTS)
 	$(ECO_RUN) ECO_STEP=slew ECO_IN=$< ECO_OUT=$@.tmp ECO_SPEF_DIR=build/signoff/eco-slew/parasitics $(OPENROAD) flow/eco.tcl \
 		> $(FLOW_WORK)/logs-own/5_10_eco_slew.log 2>&1 || { tail -40 $(FLOW_WORK)/logs-own/5_10_eco_slew.log; exit 1; }
 	mv $@.tmp $@
+
+# Leads step (flow/eco.tcl, ECO_STEP=leads), the last step of the ECO in the default build and with
+# the trunk stage. Each round extracts its input with the sign-off command, measures every SRAM
+# clock lead on that extraction, and moves the taps of those outside the window (5_11_eco_leads_N
+# from 5_11_eco_leads_N-1). The step ends at a round that finds every lead inside or has no tap to
+# move. After ECO_LEAD_ROUNDS rounds that moved taps, one more round only measures, and a lead
+# still outside is left to make clock-report. The result replaces 5_route.odb.
+ECO_LEAD_ROUNDS ?= 3
+ECO_LEADS_RESULT = $(FLOW_RESULTS)/5_11_eco_leads.odb
+$(ECO_LEADS_RESULT): $(ECO_SLEW_RESULT) $(ECO_SCRIPTS)
+	mkdir -p $(FLOW_WORK)/logs-own
+	rm -f $(FLOW_RESULTS)/5_11_eco_leads_*.odb
+	cp $< $(FLOW_RESULTS)/5_11_eco_leads_0.odb
+	round=0; while :; do \
+		stage=5_11_eco_leads_$$round; log=$(FLOW_WORK)/logs-own/$$stage.log; next=$(FLOW_RESULTS)/5_11_eco_leads_$$((round + 1)).odb; \
+		signoff run signoff/potoroo_seg.toml --only parasitics -D stage=$$stage --out build/signoff/eco-leads; \
+		test -s build/signoff/eco-leads/parasitics/slow_1p08V_125C.spef -a build/signoff/eco-leads/parasitics/slow_1p08V_125C.spef -nt $(FLOW_RESULTS)/$$stage.odb || exit 1; \
+		$(ECO_RUN) ECO_STEP=leads ECO_LEADS_MOVE=$$([ $$round -lt $(ECO_LEAD_ROUNDS) ] && echo 1 || echo 0) \
+			ECO_IN=$(FLOW_RESULTS)/$$stage.odb ECO_OUT=$$next.tmp ECO_SPEF_DIR=build/signoff/eco-leads/parasitics \
+			$(OPENROAD) flow/eco.tcl > $$log 2>&1 || { tail -40 $$log; exit 1; }; \
+		grep "FLW-094[0-4]" $$log; \
+		if grep -q "FLW-094[124]" $$log; then break; fi; \
+		test -s $$next.tmp || { echo "leads step: no database from $$log"; exit 1; }; \
+		mv $$next.tmp $$next; round=$$((round + 1)); \
+	done; cp $(FLOW_RESULTS)/5_11_eco_leads_$$round.odb $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 final: $(if $(filter 1,$(TRUNK_STAGE)),trunks,eco)
-	$(MAKE) --no-print-directory $(ECO_SLEW_RESULT)
+	$(MAKE) --no-print-directory $(ECO_LEADS_RESULT)
 	$(ORFS) finish
 
 check-floorplan: place
@@ -202,7 +227,7 @@ RULE_STAGES := 3_place:padding+tracks 4_cts:padding+tracks 5_1_grt:padding+track
 	5_3_trunks:clock+padding+tracks 5_4_eco:clock+padding+tracks \
 	$(if $(filter 1,$(TRUNK_STAGE)),5_5_trunks:clock+padding+tracks 5_6_trunks_hold:clock+padding+tracks \
 	5_7_trunks:clock+padding+tracks) 5_8_eco_paths:clock+padding+tracks 5_9_eco_paths:clock+padding+tracks \
-	6_final:clock+padding+tracks
+	5_10_eco_slew:clock+padding+tracks 5_11_eco_leads:clock+padding+tracks 6_final:clock+padding+tracks
 check-rules-stages:
 	mkdir -p $(FLOW_WORK)/logs-own
 	@failed=0; for stage in $(RULE_STAGES); do \

@@ -2,8 +2,8 @@
 #
 # Environment: CLOCK_DB (database), CLOCK_CORNER (slow, typ or fast), CLOCK_SPEF (optional
 # extracted parasitics; without it the wires are estimated from placement). Exits with 1 on a
-# clock without registers, a register clock pin without an arrival, or at the slow corner an
-# SRAM clock pin that does not lead the registers by 0.6 to 0.9 ns.
+# clock without registers, a register clock pin without an arrival, or an SRAM clock pin that
+# does not lead the registers by 0.6 to 0.9 ns at the slow corner or 0.27 to 0.4 ns at the fast one.
 source /opt/signoff/sdc.tcl
 
 set corner $::env(CLOCK_CORNER)
@@ -62,6 +62,8 @@ foreach clock {clk_pix clk_reg} {
 # SRAM taps against the pixel registers' mean
 if {[dict exists $means clk_pix]} {
     set register_mean [dict get $means clk_pix]
+    # the floorplan document's clock budget; it gives no range at the typical corner
+    set lead_budget {slow {0.6 0.9} fast {0.27 0.4}}
     set taps 0
     puts [format "%-40s %10s %10s" "SRAM clock pin" "arrival" "lead (ns)"]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -79,8 +81,11 @@ if {[dict exists $means clk_pix]} {
             set lead [expr {$register_mean - $arrival}]
             incr taps
             puts [format "%-40s %10.3f %10.3f" $name $arrival $lead]
-            if {$corner eq "slow" && ($lead < 0.6 || $lead > 0.9)} {
-                fail "$name leads the registers by [format %.3f $lead] ns, outside 0.6 to 0.9 ns"
+            if {[dict exists $lead_budget $corner]} {
+                lassign [dict get $lead_budget $corner] low high
+                if {$lead < $low || $lead > $high} {
+                    fail "$name leads the registers by [format %.3f $lead] ns, outside $low to $high ns"
+                }
             }
         }
     }

@@ -82,14 +82,14 @@ Verilator, Icarus Verilog, KLayout, Python 3 with numpy and the klayout module, 
 | `make bench-wrap` | the testbench's tall-strip runs (`test=wrap`, 65,560 lines, and `test=wrapend`, 65,527 lines), 15 to 35 minutes |
 | `make model-check` | the reference model's self-test |
 | `make vectors` | regenerates the bench data in tests/cases from the model |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `trunks`, `final` | the flow stages, each saving its database under build/flow/results (`eco` repairs the routed block with the sign-off extraction in two steps, and `final` adds its paths step in two rounds; `trunks` routes clock trunks that run on Metal2 or Metal3 again on Metal4 and Metal5 after the ECO, and runs only with `TRUNK_STAGE=1`) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `trunks`, `final` | the flow stages, each saving its database under build/flow/results (`eco` repairs the routed block with the sign-off extraction in two steps, and `final` adds its paths step in two rounds, its slew step, and its leads step, which extracts the result in rounds and moves the SRAM clock taps until every lead lies inside the clock budget; `trunks` routes clock trunks that run on Metal2 or Metal3 again on Metal4 and Metal5 after the ECO, and runs only with `TRUNK_STAGE=1`) |
 | `make xcheck` | four-state simulation in Icarus: no control output is unknown after reset |
 | `make check-floorplan` | holds the placed database and the flow's settings to the floorplan and scan targets |
 | `make check-rules` | the three manufacturability rules on the final database, each with its violation count |
 | `make check-rules-stages` | the same rules after every stage that legalises cells, the clock rule from detailed routing on |
 | `make check-rules-fault` | the rule script on the final database with planted violations (two clock trunks, one of them a long Metal2 run from its driver's pin, one scan flop, one reserved track), which must count more on every rule and name both trunks |
 | `make scan-check` | shifts a pattern through every chain of the final netlist (`SCAN_DB=` for another database) |
-| `make clock-report` | insertion delay, skew and the SRAM taps' lead of both clocks at the slow, typical and fast corners (`make clock-report-fault` sees it fail on the placed database) |
+| `make clock-report` | insertion delay, skew and the SRAM taps' lead of both clocks at the slow, typical and fast corners; fails on a lead outside 0.6 to 0.9 ns at the slow corner or 0.27 to 0.4 ns at the fast corner (`make clock-report-fault` sees it fail on the placed database at both) |
 | `make integration-figures` | the pixel port timing of doc/integration.rst (output arrivals from the `clk_pix` pin and from its register mean, port and block slack) at the slow, typical and fast corners from the sign-off command's extraction, in build/integration (`make integration-figures-fault` sees it refuse a missing and an empty extraction) |
 | `make antenna-gds` | antenna ratios in the final GDS, SRAMs' own metal and gates included, by a stricter copy of the kit's antenna deck made at run time, in which a driver or diode protects a gate only from the layer whose metal joins them; over half an hour (`make antenna-gds-fault` sees it fail on a generated gate under a 40 um2 Metal2 plate) |
 | `make utilisation` | utilisation over the L-shaped core of the final database |
