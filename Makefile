@@ -152,6 +152,14 @@ clock-report:
 		grep -v "^\[" build/clock/$$corner.log; \
 	done; test $$failed -eq 0
 
+# the README's layout picture, doc/layout.png, from the final database
+.PHONY: layout-picture
+layout-picture:
+	mkdir -p build/picture
+	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_BOXES=build/picture/boxes.txt \
+		openroad -no_splash -threads 4 -exit scripts/layout_boxes.tcl > build/picture/boxes.log 2>&1
+	python3 scripts/layout_picture.py build/picture/boxes.txt doc/layout.png
+
 # the tree's structure per clock gate at one corner (a report, for reading)
 CLOCK_CORNER ?= slow
 .PHONY: clock-structure

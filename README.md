@@ -95,6 +95,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 with numpy and the klayout module, 
 | `make utilisation` | utilisation over the L-shaped core of the final database |
 | `make views` | hand-off views: GDS, LEF abstract with the notch cut out, Liberty for each corner written by an OpenROAD run of its own from that corner's sign-off extraction, netlist, SPEF per corner, SDC and the pixel-output pin order, in build/views |
 | `make views-check` | the abstract, Liberty and pin order checks of the views (`make views-check-fault` sees each fail on a planted fault) |
+| `make layout-picture` | doc/layout.png from the final database (`scripts/layout_boxes.tcl`, `scripts/layout_picture.py`) |
 | `make clock-structure` | the clock tree per clock gate: place, registers' box, levels and arrivals |
 | `make rc-compare` | the flow's wire estimates against the sign-off extraction (`make rc-compare-fault` sees it fail on the platform's values) |
 | `make signoff` | everything from a clean checkout to GDS, the views, then `signoff run` on it and our own scripts, each run whatever the others give (`SIGNOFF_ARGS=--record` makes `signoff run` write runs/signoff.csv, for a release run) |
