@@ -454,9 +454,9 @@ Each target makes the stages before it.
      - padding, the tree builder's rule of double spacing taken off, and the trunk pass (``flow/detail_route_pre.tcl``), detailed routing, antenna repair, the padding step and the trunk repair (``flow/detail_route_post.tcl``), fill cells, and from b2c64a5 the trunk stage on the filled database
      - ``5_2_route.odb`` and ``5_3_fillcell.odb`` inside the stage, ``5_3_trunks.odb`` as its result
    * - ``eco``
-     - ``flow/eco.tcl`` on the routed database with the sign-off command's parasitics, in two steps (below), each followed by the trunk stage
+     - ``flow/eco.tcl`` on the routed database with the sign-off command's parasitics, in two steps (below), each followed by a trunk step that runs no session by default
      - ``5_4_eco.odb``, which replaces ``5_route.odb``
-   * - ``trunks`` (by default since 6530846; ``TRUNK_STAGE=0`` leaves it out)
+   * - ``trunks`` (only with ``TRUNK_STAGE=1``)
      - ``flow/trunk_stage.tcl`` on the ECO's database: rounds of the trunks that the rule script counts routed on Metal4 and Metal5 in a copy, copied in with their guides, and the block routed again around them, each round ending with a check that every net still reaches all its terminals; then the ECO's repair step on the sign-off extraction of that database, ending with the trunk stage, and the trunk stage again
      - ``5_5_trunks.odb``, ``5_6_trunks_hold.odb``, ``5_7_trunks.odb``, which replaces ``5_route.odb``
    * - ``final``

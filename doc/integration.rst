@@ -23,10 +23,9 @@ Each Liberty model is written by an OpenROAD session of its own, because one ses
 several corners would give the fast model the slow clock-to-output times.
 
 Every figure on this page comes from the sign-off run unless it names another run (run record
-"SRAM input diodes and the ECO slew step"): the clean run at ca3ce4e from an empty build
-(``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record``) up to the ECO's paths rounds, continued at
-d41a822 on a copy of its build with the ECO's slew step, the final stage, ``make views``, the
-sign-off command in both modes at the three corners, the GDS antenna check, and our scan check,
+"SRAM clock leads step and a clean make signoff"): ``make signoff FLOW_THREADS=8
+SIGNOFF_ARGS=--record`` from a clean checkout of 6dcf0f6 and an empty build, through the flow,
+``make views``, the sign-off command in both modes at the three corners, the GDS antenna check, and our scan check,
 rule script, clock report (``scripts/clock_report.tcl``), view checks and pixel port figures
 (``make integration-figures``, one OpenROAD session a corner on the final database with the
 functional constraints and the sign-off command's Liberty and extraction of that corner).
@@ -213,7 +212,7 @@ The sign-off command holds the block to the whole 3%, and the 1.0% share is our 
      - 0.02 mW
    * - mean supply current, from the total at 1.2 V
      - 62 mA
-   * - static IR drop on VDD, worst instance at (1265.3, 226.8)
+   * - static IR drop on VDD, worst instance at (1260.2, 226.8)
      - 6.4 mV (0.53%)
    * - static IR drop on VSS, worst instance at (1245.8, 223.4)
      - 7.1 mV (0.59%)
@@ -238,7 +237,7 @@ Clocks
    * - ``clk_pix``
      - 118 MHz (8.474 ns), the pixel streams, the register file and every SRAM
      - 25 MHz (40 ns) from the tester, chains 0 to 7
-     - 0.222 pF, 1.61 ns, 2.98 ns
+     - 0.222 pF, 1.61 ns, 2.97 ns
    * - ``clk_reg``
      - 50 MHz (20 ns), asynchronous to ``clk_pix``, the register side of the bridge
      - 25 MHz (40 ns) from the tester, chain 8
@@ -266,19 +265,19 @@ The table gives the insertion delay from each clock pin to the block's registers
      - SRAM clock pins ahead of the ``clk_pix`` mean (ns), line-store banks, peak map, label map
      - port registers' spread from the mean (ns), ``clk_pix``, ``clk_reg``
    * - slow (1.08 V, 125 C, max RC)
-     - 2.579, 2.756, 3.323
+     - 2.571, 2.757, 3.315
      - 0.691, 0.700, 0.713
-     - 0.45 (bank 3) and 0.70 to 0.81, 0.84, 0.74
+     - 0.70 to 0.80, 0.84, 0.78
      - within the limits
    * - typical (1.20 V, 25 C)
-     - 1.645, 1.780, 2.161
+     - 1.643, 1.780, 2.154
      - 0.441, 0.447, 0.456
-     - 0.25 (bank 3) and 0.46 to 0.54, 0.55, 0.49
+     - 0.46 to 0.53, 0.55, 0.50
      - within the limits
    * - fast (1.32 V, -40 C, min RC)
-     - 1.136, 1.239, 1.518
+     - 1.134, 1.239, 1.514
      - 0.302, 0.308, 0.314
-     - 0.15 (bank 3) and 0.32 to 0.38, 0.39, 0.34
+     - 0.32 to 0.39, 0.39, 0.34
      - within the limits
 
 All columns but the last come from our clock report of the sign-off run, with the sign-off
@@ -295,9 +294,9 @@ back.
 This lead is internal and the chip has nothing to do for it.
 The minimum and maximum clock tree paths of the Liberty views are extremes without derate, not a
 balance point, so the chip should balance on the mean in the table above.
-In the sign-off run every SRAM's lead at the slow corner lies inside the 0.6 to 0.9 ns planned in
-Potoroo-SEG floorplan, clocking and power grid, section Clock budget, but that of line-store bank 3,
-which is 0.451 ns (see Known limits). Its setup, hold and pulse width pass.
+In the sign-off run every SRAM's lead lies inside the 0.6 to 0.9 ns at the slow corner and the
+0.27 to 0.4 ns at the fast corner planned in Potoroo-SEG floorplan, clocking and power grid, section
+Clock budget.
 
 Port budgets
 ------------
@@ -373,32 +372,32 @@ The chip gets the whole budget whatever the slack.
      - ``pix_out_ready`` setup and hold slack (ns)
      - west ``pix_in_*`` inputs, setup and hold slack (ns)
    * - slow
-     - 4.464, 2.966
-     - 0.210
-     - 2.854, 0.297
-     - 0.130, 0.784
-     - 0.052, 0.979
+     - 4.461, 2.963
+     - 0.206
+     - 2.858, 0.294
+     - 0.127, 0.787
+     - 0.072, 0.973
    * - typical
-     - 2.761, 1.874
-     - 0.094
-     - 3.532, 0.133
-     - 2.021, 0.453
-     - 2.012, 0.509
+     - 2.758, 1.872
+     - 0.092
+     - 3.535, 0.131
+     - 2.018, 0.456
+     - 2.022, 0.507
    * - fast
-     - 1.820, 1.282
-     - 0.044
-     - 3.905, 0.056
-     - 3.097, 0.261
-     - 3.047, 0.261
+     - 1.818, 1.281
+     - 0.042
+     - 3.906, 0.054
+     - 3.095, 0.262
+     - 3.051, 0.260
 
 The latest output is ``pix_out_data[15]`` and the earliest ``pix_out_data[0]`` at every corner.
 The register mean is the ``clk_pix`` mean in the Clocks table.
 ``pix_out_ready`` has the least setup margin of the notch-side ports, because it drives the hold of
 every output register and the output buffer's write enable.
 At the fast corner the compression engine's hold time, and its clock skew to our mean, must fit
-in the 0.044 ns from the register mean to the earliest output, less its own uncertainty.
-The same sessions gave a worst setup slack of the whole block of +0.052 ns at the slow corner, on
-``pix_in_strip_end``, and a worst hold slack of +0.022 ns at the fast one; the sign-off command's slack check passed at every
+in the 0.042 ns from the register mean to the earliest output, less its own uncertainty.
+The same sessions gave a worst setup slack of the whole block of +0.072 ns at the slow corner, on
+``pix_in_strip_end``, and a worst hold slack of +0.021 ns at the fast one; the sign-off command's slack check passed at every
 corner in both modes. These sessions read the same cell Liberty as the sign-off command, the flow
 platform's copy; the kit's own copy, a later revision, gives cell delays about 3% longer (run
 record "ECO runs at 26b2d22 and b655adb").
@@ -533,7 +532,7 @@ The product's yield review sets three rules, which the flow applies on top of th
      - every routed shape of such a net on another layer, a via's landing pad included, with any
        part outside the net's own pins' boxes grown by 1 um, and the length outside (before detailed
        routing, every route guide on another layer that touches no grown pin box)
-     - 529 places on 45 of 1,055 nets, all routed, 2,632.1 um outside the grown pin boxes
+     - 512 places on 46 of 1,055 nets, all routed, 2,622.1 um outside the grown pin boxes
    * - one placement site of padding on each side of scan flops and of cells with four or more inputs
      - every such cell with less than one site to its neighbour in the row, where fill and decap
        cells count as free
@@ -541,11 +540,11 @@ The product's yield review sets three rules, which the flow applies on top of th
    * - one Metal5 track in four, across the whole outline, is left for the chip's own routing
      - every reserved track without a blockage from the die's west edge to its east edge, and
        every Metal5 shape of ours within spacing of one
-     - 0 on 1,109 tracks and 52,222 Metal5 shapes
+     - 0 on 1,109 tracks and 52,217 Metal5 shapes
 
 Padding and reserved tracks are clean after every stage. The clock-layer rule counts no place
 after the route stage, whose trunk session routed the 13 places that it found on Metal4 and Metal5.
-The ECO adds all 529 (after its repair step, with no change in its later steps): its relays, splits
+The ECO adds all 512 (after its repair step, with no change in its later steps): its relays, splits
 and tap moves add branches to tree nets above the leaf level, and its incremental route takes them
 onto Metal2 and Metal3.
 
@@ -586,9 +585,9 @@ On the final database of the sign-off run it began and ended as follows:
    clock: eco_clock_relay_net_42 on Metal2 at (2441.18 859.64), segment, 4.17 um outside 1 um of its pins
 
    rule                                                                     checked                            violations
-   clock nets above the leaf level on Metal4 and Metal5                     1055 of 1055 nets routed, 2632.1 um off 529
+   clock nets above the leaf level on Metal4 and Metal5                     1055 of 1055 nets routed, 2622.1 um off 512
    one site of padding beside scan flops and cells of four or more inputs   10787 cells                        0
-   one Metal5 track in four left for the chip                               1109 tracks, 52222 Metal5 shapes   0
+   one Metal5 track in four left for the chip                               1109 tracks, 52217 Metal5 shapes   0
    MANUFACTURABILITY FAIL
 
 A padding violation prints as ``padding: CELL at (X Y), gaps LEFT and RIGHT um``.
@@ -623,15 +622,14 @@ which neither check_antennas nor the kit's antenna deck adds up.
 with a copy of the kit's deck that counts a driver or diode only from the layer whose metal joins
 it to the gate. It prints one row for each gate over the limit of 200 with the first layer over
 and its worst ratio, lets a gate stand up to 220, and ends with ``ANTENNA-GDS PASS`` or
-``ANTENNA-GDS FAIL``. It takes 20 to 30 minutes on this block. It was not run on a chip GDS.
+``ANTENNA-GDS FAIL``. It took 10.5 minutes at 8 threads in the sign-off run. It was not run on a chip GDS.
 
 Known limits
 ------------
 
 The sign-off command's verdict on the sign-off run was SIGNOFF PASS.
-Of our own scripts, the rule script failed on the clock-layer rule from the ECO on, the clock
-report failed at the slow corner on the SRAM lead of line-store bank 3, and the scan check, the
-GDS antenna check, the view checks and the pixel port figures passed.
+Of our own scripts, the rule script failed on the clock-layer rule from the ECO on, and the scan
+check, the clock report, the GDS antenna check, the view checks and the pixel port figures passed.
 Every open item is among the rows below.
 
 .. list-table::
@@ -641,7 +639,7 @@ Every open item is among the rows below.
      - In plain words
    * - clock-layer rule
      - clock nets above the leaf level still run on Metal2 or Metal3 for more than 1 um. The rule
-       script counts 529 places on 45 trunks on the final database, none of them after the route
+       script counts 512 places on 46 trunks on the final database, none of them after the route
        stage. All come from the ECO's changes to the tree, which its incremental route takes onto
        Metal2 and Metal3. The attempts so far are the global router's clock layers, the trunk
        pass before detailed routing, the trunk repair after each detailed route, the trunk stage
@@ -653,10 +651,6 @@ Every open item is among the rows below.
        against the budget of 0.5 ns in Potoroo-SEG floorplan, clocking and power grid, section
        Clock budget. At the fast corner it is 0.38 ns against 0.25 ns. Setup and hold pass
        with it at every corner, and the chip sees only the insertion delay.
-   * - SRAM clock lead
-     - line-store bank 3's clock pin leads the registers by 0.451 ns at the slow corner, short of
-       the 0.6 to 0.9 ns of the same clock budget. Its setup, hold and pulse width pass, and the
-       lead is internal to the block.
    * - bench mutants
      - three planted faults survive the bench in the sign-off run: an inverted peak-map clock,
        ``stage2_first`` of the line store's window side without a reset, and the capture enable of

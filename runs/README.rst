@@ -476,3 +476,23 @@ One row for each run that decided something. Slack is the ``func`` mode at the s
      - 0
      - 55.7%
      - sram-diodes-and-slew-step.rst
+   * - trial of the ECO's leads step on a copy of the d41a822 build: line-store bank 3's SRAM clock lead from 0.451 ns to 0.763 ns at the slow corner in two rounds
+     - 6dcf0f6
+     - ECO leads step
+     -
+     -
+     -
+     -
+     -
+     -
+     - sram-clock-leads.rst
+   * - clean run at 6dcf0f6, make signoff from a clean checkout and an empty build (the ECO's leads step); SIGNOFF PASS, clock report passed at every corner, GDS antenna check passed, clock-layer rule missed (512)
+     - 6dcf0f6
+     - sign-off
+     - +0.072
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 55.7%
+     - sram-clock-leads.rst
