@@ -34,11 +34,13 @@ build with the sign-off extraction that the next step had read:
 
 The repair step had moved the bank's clock buffer from ``delaynet_71_clk_pix`` to
 ``clknet_leaf_15_clk_pix`` on an estimate of 0.743 ns: the arrival at that net's driver, the
-buffer's delay as it was, and 0.1 ns a millimetre for the longer input wire. The driver stands
-about 480 um from the buffer, and the net already ran down to an ECO relay 35 um from it. On the
-extraction of ``5_4_eco`` the relay's input and the buffer's input both saw 0.43 ns of slew; the
-arrival at the buffer's input was 2.005 ns against 1.80 ns at the driver (0.2 ns of wire where the
-estimate allowed 0.044 ns), and the buffer took 0.30 ns against 0.175 ns before, on the slow edge.
+delay from the old driver's output to the buffer's output as it was (0.20 ns, of which 0.025 ns of
+wire), and 0.1 ns a millimetre for the longer input wire. The new driver stands about 480 um from
+the buffer and the old one about 390 um, so the estimate allowed 0.01 ns more wire; the new net
+already ran down to an ECO relay 35 um from the buffer. On the extraction of ``5_4_eco`` the
+relay's input and the buffer's input both saw 0.43 ns of slew; the arrival at the buffer's input
+was 2.005 ns against 1.80 ns at the driver (0.2 ns of wire), and the buffer took 0.30 ns against
+0.175 ns before, on the slow edge.
 So the lead was wrong from the step that made it, and no later step of the default build measured
 a lead or moved a tap: the repair step's second run belongs to the trunk stage, which runs only with
 ``TRUNK_STAGE=1``.

@@ -65,7 +65,7 @@ Listed weaknesses:
 - The trunk stage's rounds in one session gain nothing after the first, and a session can leave more places than it found; the cause was not traced.
 - Duplicates (`duplicates` on the tree): the port-register step's register moves (`port_taps_move_registers`) repeat the load term and the choice of a tap from its leaf moves; the tap list of `flow/port_taps.tcl` has the shape of the one in `flow/clock_post.tcl`, and the clearing of boxes in `flow/wire_copy.tcl` has the shape of a loop in the rule script. The corner loops of `make clock-report` and `make integration-figures` have the same shape, and the slew step's estimate of its changed nets in `flow/eco.tcl` repeats the paths step's loop. They were left as they are so that the flow files stay those of the sign-off run.
 
-Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the five changes since, each with its reason, the bench with its figures, coverage and mutants, the planted faults, the tall-strip runs, the constraints of both modes, the floorplan, grid, scan, clock tree, global and detailed routing, antennas (the sign-off command's check and the GDS check), GDS, DRC and LVS, the ECO steps, setup, hold, slew and capacitance at every corner, the port registers' skew, the SRAM clock leads at the slow and fast corners, the RTL comparison, padding and reserved tracks, the hand-off views and their checks, and CI (`make ci`, passed on a fresh clone of 6dcf0f6 with an empty HOME: 11 passed, CI_TIME).
+Closed: the specification and review tables (R1 to R11, P1 to P3, S1 to S5, C1 to C4), the reference model, the RTL with its freeze and the five changes since, each with its reason, the bench with its figures, coverage and mutants, the planted faults, the tall-strip runs, the constraints of both modes, the floorplan, grid, scan, clock tree, global and detailed routing, antennas (the sign-off command's check and the GDS check), GDS, DRC and LVS, the ECO steps, setup, hold, slew and capacitance at every corner, the port registers' skew, the SRAM clock leads at the slow and fast corners, the RTL comparison, padding and reserved tracks, the hand-off views and their checks, and CI (`make ci`, passed on fresh clones of 6dcf0f6 and c95ce8b with an empty HOME: 11 passed, 12 minutes).
 
 The trunk stage after the ECO (`TRUNK_STAGE=1`, `5_5` to `5_7`) and the trunk sessions after the ECO steps (`ECO_TRUNK_SESSIONS`) stay in the flow and out of the default build. The stage last ran in the clean run at d54b3b6, and the ECO steps' sessions in the run at d3afa80 (one session each).
 
